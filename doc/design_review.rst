@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and who had only the requirements and the plan. They worked concrete
+cases through it by reading and arithmetic. A second review of the plan
+added the cases R-1 to R-5. Every fix below is in the specification or the
+interface document, and no requirement was eased. The last column names the
+bench run (``+test=...``) or the flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - At x = +0.5, column 254 of a lane takes its tap at column 256 from an
+       idle beat, so a flat field of 2000 reads 2125 and is flagged. At
+       x = -0.5, column 1 needs the previous lane's column 255, which
+       arrives 254 cycles too late. The edge columns' products then walk
+       the offsets to the clamp on a field with no drift.
+     - high
+     - A tap outside lane columns 0 to 255 takes the lane's own edge column,
+       and the x gradient likewise. The tracker sums columns 2 to 253 only,
+       and the seam mask zeroes the masked columns at the output.
+     - ``edges``: flat field and a step at every seam for five x and two y
+       offsets, random blanking data, exact checks at columns 1, 253 and
+       254, equal latency at the edge columns, and a 100-line flat field
+       that keeps its offsets.
+   * - DR-2
+     - An offset of y = +1.0 gives a row pair whose second row (line n+2)
+       is not stored.
+     - high
+     - Offsets clamp to -1 to +1 pixel, and the row pair is chosen so that
+       at +1 the whole weight is on the live row.
+     - ``clamps``: initial offsets at both clamps in x and y, and a drift
+       that drives the tracker into each clamp.
+   * - DR-3
+     - A pixel reset released in mid-line writes the rest of the line at
+       the wrong addresses, yet the line counts as stored; a 200-beat line
+       leaves 56 stale columns.
+     - high
+     - Writes and the column count start at the first start-of-line after
+       reset. A line is stored only after 256 good beats, and every stream
+       error restarts the stored-line count and skips the line's update.
+     - ``errors``: releases at beats 0, 1, 100 and 255 and in blanking,
+       200- and 257-beat lines. Gate-level runs from random and all-ones
+       starts, and the four-state run after reset.
+   * - DR-4
+     - A threshold change sent with the initial offsets reloads the
+       offsets and loses the line's update. An apply at start-of-line
+       reaches the lanes after column 0's row select.
+     - medium
+     - A set carries a one-shot load-offsets bit, and a load replaces the
+       line's update. A set applies at the update slot, 20 cycles after a
+       line's 256th beat.
+     - ``apply``: threshold changes at eight phases of a line, the last
+       beat included, and an offset load used from the next line's first
+       pixel.
+   * - DR-5
+     - A register reset 10 ns after an apply clears the held set while the
+       pixel domain captures it, so the pixel side takes a mix of bits. A
+       pixel reset during a drift transfer tears the snapshot.
+     - medium
+     - The held copies are load-only registers that no reset clears, and a
+       transfer is applied whole or not at all.
+     - ``cdc``: each reset in each cycle of a settings transfer and of a
+       drift transfer.
+   * - DR-6
+     - Scan ports constrained only in the shift mode leave the chain-end
+       flip-flops as unconstrained endpoints in functional mode.
+     - medium
+     - One scan-port constraint file, read in both modes, gives every scan
+       port its delays. Chains start and end on ungated flip-flops near
+       the north edge.
+     - Early sign-off and check_setup on the placed database in both modes;
+       port skew in the full sign-off run.
+   * - DR-7
+     - Bands only as wide as the macro rows held 93% of their area in
+       logic at the start, while the side strips stood at 15%.
+     - high
+     - Each band spans the full core width, with the input registers, test
+       delay, arbiter and register block placed at the band ends.
+     - Trial synthesis area by module; the floorplan check reports cell
+       area over free area for each band after global placement, with the
+       global-route overflow.
+   * - DR-8
+     - About 1.9 mm2 of cells on the trial outline stood at 78%.
+     - medium
+     - The outline is derived from trial synthesis, with synthesis buffers
+       removed and the scan flip-flops and tie cells counted.
+     - Trial synthesis area report and the floorplan check at 66%.
+   * - DR-9
+     - A base closed at zero slack at 6.430 ns fails at 6.176 ns on every
+       stage with less than 0.25 ns of slack, far past the ECO limits.
+     - medium
+     - Logic is pipelined for 6.176 ns, and the layout repairs carry a
+       setup margin, while the base sign-off constraints keep 6.430 ns.
+     - Placed timing reported at both periods; the routed base timed at
+       6.176 ns with a count of instances on failing paths.
+   * - R-1
+     - After reset the pixel side ran on a never-loaded settings copy, so
+       line 2 came out with random thresholds, mask and gain.
+     - high
+     - The active set is reset by the pixel reset to the register defaults,
+       a slot occurs after every complete line, and a pixel reset needs a
+       new apply.
+     - ``regs`` and ``resets``: outputs after reset with no apply and with
+       an apply before the stream.
+   * - R-2
+     - A second apply before the slot could drop the load-offsets bit or
+       hold back the acknowledge with the sensor stopped.
+     - medium
+     - The acknowledge never waits for the pixel clock, the latest set
+       wins, the load bit stays pending until a slot uses it, and STATUS
+       shows both pending bits.
+     - ``apply``: load apply followed by a plain apply, and accesses with
+       the streams stopped.
+   * - R-3
+     - Columns 1 and 254 of each lane take an edge column in place of the
+       neighbour at x = +/-0.5, and both references err alike, so false
+       candidates pass the sign test.
+     - medium
+     - The seam mask covers lane columns 0, 1, 254 and 255, all masked
+       after reset and each selectable in SEAM_MASK.
+     - ``edges``: a 500 to 3700 step at each seam with both mask settings.
+   * - R-4
+     - The one-line lag of the test stream made every correct scan start
+       and end a stream mismatch, with no rule for the last test line.
+     - medium
+     - A reference-only line is normal and sets no error. The line timing
+       follows the left reference, and a scan takes one reference line
+       after the last test line. A test beat without a reference beat is a
+       test misalign.
+     - ``errors``: a scan with a reference-only first line and a trailing
+       test line.
+   * - R-5
+     - An asynchronous reset near the loading edge of a held set could load
+       some bits and not others.
+     - medium
+     - Both resets are synchronized in assertion as well as release, so
+       every load enable changes on a clock edge. Drift reads return zero
+       until the first snapshot after a register reset.
+     - ``cdc``: resets in every cycle of both transfers.

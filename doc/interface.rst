@@ -1,0 +1,227 @@
+Mandolino-DDE interface
+=======================
+
+This document gives what is seen at the ports and registers of ``dde``,
+fully enough to verify the block from. The arithmetic and the line rules are
+in the specification (Mandolino-DDE specification).
+
+Ports
+-----
+
+Widths follow ``LANES`` and are shown for 8 lanes. All pixel ports are
+synchronous to ``clk_pix`` and all register ports to ``clk_reg``.
+
+==================  =====  ==========  ===============================================
+port                dir    width       function
+==================  =====  ==========  ===============================================
+clk_pix             in     1           pixel clock
+rst_pix_n           in     1           pixel-domain reset, active low
+ref_l_data          in     12 LANES    left reference beat, lane k in bits 12k+11:12k
+ref_l_valid         in     1           left reference beat valid
+ref_l_sol           in     1           left reference start-of-line
+ref_r_data          in     12 LANES    right reference beat
+ref_r_valid         in     1           right reference beat valid
+ref_r_sol           in     1           right reference start-of-line
+test_data           in     12 LANES    test beat, one line behind the references
+test_valid          in     1           test beat valid
+test_sol            in     1           test start-of-line
+diff_data           out    14 LANES    lane k: difference in 14k+12:14k, flag in 14k+13
+diff_valid          out    1           difference beat valid
+clk_reg             in     1           register clock
+rst_reg_n           in     1           register-domain reset, active low
+reg_req             in     1           access request
+reg_write           in     1           1 for a write, 0 for a read
+reg_addr            in     8           word address
+reg_wdata           in     32          write data
+reg_ack             out    1           access acknowledge
+reg_rdata           out    32          read data, valid while reg_ack is high
+scan_en             in     1           scan shift enable
+scan_mode           in     1           scan test mode
+scan_in             in     17          scan chain inputs (0 to 15 on clk_pix, 16 on clk_reg)
+scan_out            out    17          scan chain outputs
+==================  =====  ==========  ===============================================
+
+The pixel streams have no backpressure. ``diff_data`` is zero while
+``diff_valid`` is low. In functional mode ``scan_en`` and ``scan_mode`` must
+be low. Before scan insertion the scan outputs are tied low.
+
+Pixel streams
+-------------
+
+A beat is taken on every rising edge of ``clk_pix`` with its valid high.
+The line rules, stream errors, priming and the validity of each output
+column are given in the specification. The difference of a test beat taken
+at edge 0 is on ``diff_data`` from edge 14, with ``diff_valid`` high, and
+outputs leave in the order of their test beats. Lane ``k`` of each output
+beat belongs to lane ``k`` of the test beat 14 cycles before.
+
+Register port
+-------------
+
+The port is a four-phase handshake synchronous to ``clk_reg``:
+
+1. You set ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raise
+   ``reg_req``, and hold them until ``reg_ack`` is high.
+2. The block makes the access on the first edge that samples ``reg_req``
+   high, and raises ``reg_ack`` on that edge. Read data is on
+   ``reg_rdata`` while ``reg_ack`` is high.
+3. You drop ``reg_req``. The block drops ``reg_ack`` on the first edge that
+   samples ``reg_req`` low, and ``reg_rdata`` returns to zero.
+
+``reg_ack`` never waits for the pixel domain, so every access takes two
+``clk_reg`` cycles plus your own. A request raised while the register domain
+is in reset, or in the first two cycles after ``rst_reg_n`` rises, waits and
+is served when the reset synchronizer releases.
+
+An unmapped address reads as zero, and a write to it is acknowledged and
+ignored. Writes to read-only registers and to reserved bits are ignored,
+and reserved bits read as zero.
+
+Register map
+------------
+
+=======  ============  ======  ============  ========================================
+address  name          access  reset         contents
+=======  ============  ======  ============  ========================================
+0x00     ID            RO      0xDDE000nn    block code, ``nn`` = LANES
+0x01     CTRL          WO      0             bit 0 APPLY, bit 1 LOAD_OFFSETS
+0x02     STATUS        RO/W1C  0             see below
+0x04     THRESH        RW      0x01000100    bits 11:0 BRIGHT, bits 27:16 DARK
+0x05     GAIN          RW      0             bits 7:0 MX, 11:8 EX, 23:16 MY, 27:24 EY
+0x06     INIT_L        RW      0             bits 15:0 x, 31:16 y, left initial offsets
+0x07     INIT_R        RW      0             bits 15:0 x, 31:16 y, right initial offsets
+0x08     SEAM_MASK     RW      0xF           bits 3:0 mask lane columns 0, 1, 254, 255
+0x10     DRIFT_L       RO      0             bits 15:0 x, 31:16 y, left offsets
+0x11     DRIFT_R       RO      0             bits 15:0 x, 31:16 y, right offsets
+0x12     DRIFT_COUNT   RO      0             bits 15:0 count of line snapshots
+=======  ============  ======  ============  ========================================
+
+Offsets are 16-bit signed in units of 1/16384 pixel. The gain of an axis
+is ``M / 2^(E + 12)`` (specification, drift tracker). CTRL reads as zero.
+
+STATUS
+~~~~~~
+
+=====  ==============  ======  ===========================================
+bit    name            access  meaning
+=====  ==============  ======  ===========================================
+0      APPLY_PENDING   RO      an applied set has not yet reached a slot
+1      LOAD_PENDING    RO      a pending set carries the load-offsets bit
+2      PRIMED          RO      the last snapshot came from a primed line
+8      REF_MISALIGN    W1C     reference misalign seen
+9      TEST_MISALIGN   W1C     test misalign seen
+10     EARLY_SOL       W1C     early start-of-line seen
+11     LONG_LINE       W1C     long line seen
+12     GAP             W1C     gap in a line seen
+13     SHORT_BLANK     W1C     blanking under 32 cycles seen
+15     PIX_RESET       W1C     the pixel domain has been in reset
+=====  ==============  ======  ===========================================
+
+Writing 1 to a W1C bit clears it. A bit that is set again in the same cycle
+as its clear stays set. The stream error bits reach ``STATUS`` with the
+next snapshot from the pixel domain (below), so they lag the error by up to
+about 4 ``clk_reg`` cycles after the next snapshot can start.
+
+Settings and apply
+------------------
+
+``THRESH``, ``GAIN``, ``INIT_L``, ``INIT_R`` and ``SEAM_MASK`` form the
+settings set. Writing them changes nothing in the pixel domain until you
+apply the set:
+
+1. A write of CTRL with APPLY set marks an apply pending. With
+   LOAD_OFFSETS also set, the pending apply carries the load-offsets bit.
+2. When no transfer is in progress, the register domain copies the whole
+   set, as it stands after the write, into its held copy and starts a
+   four-phase transfer. The pixel domain copies the held set, stages it and
+   acknowledges.
+3. At the next update slot the staged set becomes active, and, if it
+   carries the load-offsets bit, the offsets are loaded from its initial
+   offsets (specification, settings and offset load).
+
+APPLY_PENDING is high from the acknowledge of the apply write until the set
+has been applied at a slot or dropped by a pixel reset, and for up to 3
+``clk_reg`` cycles after that.
+
+When accesses meet on one resource, the outcome is as follows.
+
+- A write of a settings register while a transfer is in progress does not
+  change the set in transfer. It goes with the next apply.
+- An apply while another is pending or in transfer is remembered, and the
+  latest set wins: a new transfer starts with the register contents when
+  the one in progress ends, and replaces the staged set. The load-offsets
+  bit of an apply stays pending until a slot uses it, even when a later
+  apply without it replaces the staged set.
+- An apply during a line takes effect at that line's slot if the set is
+  staged before the slot, else at the next line's slot. Either way a line's
+  outputs all use one set, and the switch is between lines. With the
+  sensor stopped, the set waits staged, and the register port keeps
+  working.
+- An offset load meets the tracker update at the slot: the load replaces
+  the update of that line.
+- A drift read during an update returns the last snapshot, which is one
+  whole set of four offsets. To read both references from one snapshot,
+  read DRIFT_COUNT before and after DRIFT_L and DRIFT_R and repeat if it
+  changed.
+
+Drift readback
+--------------
+
+The pixel domain sends a snapshot of its four offsets, the primed state
+and any stream errors seen since the last snapshot to the register domain.
+A snapshot starts at each update slot, and also whenever an error has been
+seen, provided the previous transfer has ended. A snapshot that starts at a
+slot carries the offsets after the slot's update and increments
+DRIFT_COUNT (modulo 2^16). The transfer takes at most about 8 ``clk_reg``
+cycles, far less than a line, so no slot snapshot is lost while the
+register domain runs.
+
+Resets
+------
+
+Both resets are asynchronous inputs. Each is synchronized in assertion and
+release by two stages of its own clock. Both clocks must run while either
+reset is low.
+
+==========  ==========================================================
+reset       minimum length
+==========  ==========================================================
+rst_reg_n   4 ``clk_reg`` cycles (160 ns)
+rst_pix_n   160 ns, which is 4 ``clk_reg`` cycles and 25 ``clk_pix``
+            cycles at 6.430 ns
+==========  ==========================================================
+
+The pixel reset must cover 4 ``clk_reg`` cycles because the register domain
+samples it for STATUS.PIX_RESET, and because a drift transfer that it cuts
+must end on the register side before the pixel side may load its next
+snapshot.
+
+==================  =================================================  ===================================================
+reset               the domain's own state                            what the other domain sees
+==================  =================================================  ===================================================
+rst_pix_n alone     pipeline cleared, ``diff_valid`` low, offsets      the register port keeps working; STATUS.PIX_RESET
+                    zero, active set at the defaults, staged set       is set; drift registers keep the last snapshot;
+                    dropped, stored-line count 0, write pointer 0;     a pending apply stays pending and is sent once the
+                    writes start at the first start-of-line after the  pixel domain leaves reset
+                    release
+rst_reg_n alone     registers at their reset values, nothing pending,  the pixel pipeline keeps running with its active
+                    STATUS zero, drift registers read zero until the   and staged sets; its snapshots wait while the
+                    first snapshot after the release                   register domain is in reset
+both                as above, each released by its own synchronizer    
+==================  =================================================  ===================================================
+
+A transfer cut by a reset on either side is applied whole or not at all:
+the pixel domain either stages the complete set or does not stage it, and
+the register domain either takes a complete snapshot or none. Which of the
+two happens is free. A settings transfer cut by ``rst_pix_n`` is either
+dropped or staged whole after the release, and the first snapshot after
+``rst_reg_n`` may be one that the pixel domain started before the reset.
+Errors seen during a register reset appear in STATUS after the release.
+
+A set that was staged before a register reset still applies at the next
+slot, although APPLY_PENDING reads 0 after the reset. An access whose
+request is still held when ``rst_reg_n`` releases is served again after
+the release, so a host that resets the register domain in mid-access must
+drop ``reg_req`` first if the access must not repeat. After a pixel
+reset you must apply the settings again, since the active set returns to
+the defaults.

@@ -1,0 +1,462 @@
+Mandolino-DDE specification
+===========================
+
+The die-to-die difference engine (``dde``) compares one 2,048-column quarter
+of a TDI sensor line against two reference dies. It takes three pixel streams
+of ``LANES`` 12-bit pixels per cycle, interpolates each reference to the test
+pixel's position with a sub-pixel offset that a drift tracker keeps up to
+date, and sends out a 13-bit arbitrated difference and a candidate flag for
+every pixel. The block is one flat level in IHP SG13G2 with twelve SRAM
+macros. It is signed off at 155.5 MHz and raised to 161.9 MHz by a timing ECO
+on the routed database.
+
+The ports and the register map are specified in the interface document
+(Mandolino-DDE interface). This document gives the function, the arithmetic,
+the timing of the pipeline and the tracker loop, and the floorplan and
+clocking with their derivations.
+
+Sizing parameter
+----------------
+
+``LANES`` is the only size parameter. Lane ``k`` carries pixel ``k`` of a
+beat, which is column ``256k + t`` of the quarter at beat ``t`` of a line.
+Every lane is one 256-column sensor tap. The planned value is 8, and values
+5 to 8 are accepted. The value is set from trial synthesis (see the run
+table in ``runs/``).
+
+Line structure
+--------------
+
+A line is 256 consecutive valid beats followed by at least 32 idle cycles,
+so a line period is at least 288 ``clk_pix`` cycles. The start-of-line input
+(``*_sol``) is high on the first beat of a line. The line timing is taken
+from the left reference stream. The right reference must be cycle-aligned
+with it. The test stream runs one line behind the references: test line
+``m`` arrives together with reference line ``m + 1``. A compared scan of N
+test lines therefore takes N + 2 reference lines, one before the first test
+line and one after the last.
+
+In this document, the reference line that arrives together with test line
+``m`` is called the live row (row +1). The two lines before it, held in the
+line buffers, are row 0 (reference line ``m``) and row -1 (reference line
+``m - 1``).
+
+Beats are counted from the start-of-line beat (column 0). The 256th beat is
+column 255.
+
+Stored lines and priming
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a pixel reset, nothing is written and no column is counted until the
+first start-of-line. A line counts as stored when its 256th beat arrives
+with no stream error in the line. The stored-line count saturates at 2. It is
+sampled at each start-of-line, and the line is primed when the count is 2.
+Only primed lines produce valid outputs, so no output and no tracker sum
+depends on unwritten SRAM.
+
+Stream errors
+~~~~~~~~~~~~~
+
+Each error sets its own sticky bit in ``STATUS`` (interface document).
+
+===================  =====================================================  ==================
+error                condition                                              breaks the line
+===================  =====================================================  ==================
+early start-of-line  ``ref_l_sol`` before the 256th beat                    yes
+long line            a valid beat without start-of-line after the 256th     yes
+gap                  ``ref_l_valid`` low after start-of-line, before the    yes
+                     256th beat
+reference misalign   ``ref_r_valid`` or ``ref_r_sol`` differs from the      yes, inside a line
+                     left reference's in any cycle
+short blanking       start-of-line after fewer than 32 idle cycles          yes
+                     following the 256th beat
+test misalign        ``test_valid`` high while ``ref_l_valid`` is low, or   no
+                     ``test_sol`` differs from ``ref_l_sol`` on a beat
+                     where both streams are valid
+===================  =====================================================  ==================
+
+A line that breaks is not stored, the stored-line count restarts at 0, and
+the tracker update of the line is skipped. The count restarts before the
+start-of-line that breaks a line is sampled, so a line begun by an early
+start-of-line or after a short blanking is not primed. A reference misalign
+outside a line sets its status bit and nothing else. A test misalign does
+not keep a line from being stored. After a gap or a reference
+misalign the rest of the line is ignored until the next start-of-line (no
+writes, no compares). An early start-of-line starts the next line at once.
+A long-line beat is ignored. A test misalign beat with no reference beat is
+ignored, and otherwise the reference column count is used.
+
+A reference-only line, with ``test_valid`` low on every beat, is a normal
+line. It is stored, sets no error and produces no output. This is the line
+that starts every scan.
+
+Output validity
+~~~~~~~~~~~~~~~
+
+Let ``g`` be the number of good beats of a line, counted from start-of-line
+up to the first missing or misaligned beat (``g = 256`` for a line that
+reached its 256th beat). The output of column ``t`` is valid when all of the
+following hold:
+
+- the line is primed,
+- ``test_valid`` was high on beat ``t``,
+- ``g = 256``, or ``t <= g - 3``.
+
+The last condition holds because the interpolation window of column ``t``
+uses beats up to ``t + 2``. A line that is later broken by a long-line beat
+keeps all of its 256 outputs.
+
+Reference path arithmetic
+-------------------------
+
+All arithmetic is two's complement, and ``>>>`` is an arithmetic shift
+right (rounding toward minus infinity). Every quantity has the width given
+here, and no intermediate value can overflow it.
+
+Offsets
+~~~~~~~
+
+Each reference has a horizontal offset ``ox`` and a vertical offset ``oy``,
+16-bit signed, in units of 1/16384 pixel, limited to -16384 to +16384
+(-1 to +1 pixel). The interpolation uses the offset in 1/32 pixel steps::
+
+    o5 = o >>> 9                              -32 to +32
+
+A reference pixel for test column ``t`` of line ``m`` is interpolated at
+column ``t + ox/16384`` and line ``m + oy/16384``.
+
+Vertical interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The row pair and the vertical weight come from ``oy5``::
+
+    j  = (oy5 < 0) ? -1 : 0                   row pair (j, j + 1)
+    py = oy5 - 32 * j                         0 to 32
+    a  = row j at the column                  12 bits unsigned
+    b  = row j + 1 at the column              12 bits unsigned
+    v  = 32 * a + py * (b - a)                17 bits unsigned, 0 to 131040
+    gy = b - a                                13 bits signed
+
+At ``oy5 = +32`` the whole weight is on the live row, and no row beyond the
+three held rows is used. ``v`` is computed for every column of the lane and
+carries five fraction bits.
+
+Horizontal interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``V(c)`` be ``v`` at lane column ``clamp(c, 0, 255)``. A tap outside the
+lane's columns 0 to 255 takes the lane's own edge column, so no blanking data
+and no other lane's pixel enter the window. The integer shift and the phase
+come from ``ox5``::
+
+    ix = ox5 >>> 5                            -1, 0 or +1
+    px = ox5 & 31                             0 to 31
+    T[k] = V(t + ix + k)                      k = -1, 0, 1, 2
+    acc  = W[-1](px) * T[-1] + W[0](px) * T[0] + W[1](px) * T[1] + W[2](px) * T[2]
+    r    = clamp((acc + 2048) >>> 12, 0, 4095)
+
+``ix = +1`` occurs only with ``px = 0``, where ``W[2]`` is zero, so the
+window needs columns ``t - 2`` to ``t + 2`` only. ``acc`` fits in 27 bits
+signed, and ``r`` is the interpolated reference pixel (12 bits unsigned).
+
+The weights are the Catmull-Rom cubic at phase ``p/32``, quantized to 1/128.
+``W[-1]``, ``W[1]`` and ``W[2]`` are the exact weights times 128, rounded to
+the nearest integer with halves away from zero, and ``W[0]`` makes the sum
+128. In integers, with ``rnd(n) = sign(n) * ((|n| + 256) / 512)``::
+
+    W[-1](p) = rnd(-p^3 + 64 p^2 - 1024 p)
+    W[1](p)  = rnd(-3 p^3 + 128 p^2 + 1024 p)
+    W[2](p)  = rnd(p^3 - 32 p^2)
+    W[0](p)  = 128 - W[-1](p) - W[1](p) - W[2](p)
+
+The table below was printed by ``scripts/cubic_table.py``.
+
+.. table:: Cubic weights by phase
+
+   =====  ======  =====  =====  =====
+   phase  W[-1]   W[0]   W[1]   W[2]
+   =====  ======  =====  =====  =====
+   0      0       128    0      0
+   1      -2      128    2      0
+   2      -4      127    5      0
+   3      -5      126    8      -1
+   4      -6      123    12     -1
+   5      -7      120    16     -1
+   6      -8      118    20     -2
+   7      -9      115    24     -2
+   8      -9      111    29     -3
+   9      -9      107    34     -4
+   10     -9      102    39     -4
+   11     -9      98     44     -5
+   12     -9      93     50     -6
+   13     -9      88     55     -6
+   14     -9      83     61     -7
+   15     -8      77     66     -7
+   16     -8      72     72     -8
+   17     -7      66     77     -8
+   18     -7      61     83     -9
+   19     -6      55     88     -9
+   20     -6      50     93     -9
+   21     -5      44     98     -9
+   22     -4      38     103    -9
+   23     -4      34     107    -9
+   24     -3      29     111    -9
+   25     -2      24     115    -9
+   26     -2      20     118    -8
+   27     -1      15     121    -7
+   28     -1      12     123    -6
+   29     -1      9      125    -5
+   30     0       5      127    -4
+   31     0       2      128    -2
+   =====  ======  =====  =====  =====
+
+Difference and gradients
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each reference, with ``s`` the test pixel of column ``t``::
+
+    d  = s - r                                13 bits signed
+    gx = (V(t + 1) - V(t - 1)) >>> 6          12 bits signed
+    px_prod = d * gx                          24 bits signed
+    py_prod = d * gy                          26 bits signed
+
+``gx`` is the central difference of the vertically interpolated row in pixel
+units, and ``gy`` is taken at the unshifted column ``t`` of the row pair.
+
+Arbitration
+-----------
+
+For each lane the arbiter takes the left and right differences ``dl`` and
+``dr``::
+
+    e = (dl > 0 and dr > 0) ? min(dl, dr)
+      : (dl < 0 and dr < 0) ? max(dl, dr)
+      : 0
+    flag = (e > THRESH.BRIGHT) or (-e > THRESH.DARK)
+
+A masked column gives ``e = 0`` and ``flag = 0``. ``SEAM_MASK`` bits 0 to 3
+mask lane columns 0, 1, 254 and 255 of every lane, and all four are masked
+after reset. The columns next to the seam (1 and 254) are masked by default
+because their cubic taps reach past the lane edge and take the edge column
+in place of the neighbour, which both references do alike, so the sign test
+does not reject the error.
+
+Lane ``k`` of ``diff_data`` carries ``e`` in bits ``14k + 12`` to ``14k`` and
+``flag`` in bit ``14k + 13``. While ``diff_valid`` is low, ``diff_data`` is
+zero.
+
+Drift tracker
+-------------
+
+Sums
+~~~~
+
+For each reference, every lane accumulates ``px_prod`` and ``py_prod`` over
+the valid outputs of its columns 2 to 253, which are the columns whose taps
+stay inside the lane. The lane sums are 33 bits signed. The reference sums
+``SX`` and ``SY`` are the sums over all lanes, 36 bits signed.
+
+Update
+~~~~~~
+
+The update slot of a line is the 20th rising edge of ``clk_pix`` after the
+edge that captured the line's 256th beat. At the slot, for each reference
+and each axis (``x`` and ``y``, with gain mantissa ``M`` and exponent ``E``
+from ``GAIN``)::
+
+    delta = (S * M) >>> (E + 12)              S: 36 bits, M: 8 bits unsigned
+    o     = clamp(o + delta, -16384, 16384)
+
+The update uses the settings that were active during the line. It is
+skipped when the line broke, or when a valid beat of the left reference (a
+long-line beat or a start-of-line) was captured on one of the 19 edges
+between the 256th beat and the slot (edges 256 to 274 of the line). A beat
+captured on the slot edge itself does not affect the update. A line that was not primed has sums of zero, so its update leaves
+the offsets unchanged.
+
+Settings and offset load
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pixel domain holds an active settings set (thresholds, gains and seam
+mask), which a pixel reset sets to the register defaults. An applied set
+that has crossed from the register domain waits as a staged set. At every
+update slot, in this order:
+
+1. If the staged set carries the load-offsets bit, every offset is loaded
+   from ``INIT_L`` and ``INIT_R`` of that set, clamped to -16384 to +16384,
+   in place of the update. The load is made also at the slot of a line
+   whose update is skipped. Otherwise the update above is made.
+2. The staged set becomes the active set, and nothing is staged.
+
+The new offsets and the new set are used from the first pixel of the next
+line. A slot occurs after every line that reaches its 256th beat, whether
+the update is made or skipped, so a set that is staged is always applied
+at the next complete line. A pixel reset clears the offsets to zero, sets
+the defaults and drops a staged set, so you must apply again after a pixel
+reset.
+
+Tracker loop timing
+~~~~~~~~~~~~~~~~~~~
+
+The offsets computed from a line's last pixel weight the next line's first
+pixel. The loop is counted in ``clk_pix`` edges from the edge that captured
+beat 0 of a line, and each entry is the edge that loads the register.
+
+=========  =============================================================
+edge       event
+=========  =============================================================
+255        last beat captured
+266        last product accumulated (column 253)
+267 - 269  registered lane sum tree
+270        gain product
+271        shift and saturation
+272 - 274  spare
+275        update slot: clamp and load into the offset registers
+276        integer shifts, phases and the weight table
+277        first distribution level, one copy for each macro row
+278        weight registers of every lane, clock-gated
+288        next line's beat 0 captured, at the shortest blanking
+292        next line's column 0 in the row-pair register, the first use
+           of the new weights
+=========  =============================================================
+
+The new weights are in place 14 edges before their first use, and 3 edges
+before the slot are spare. No added pipeline stage can relieve the loop,
+because the blanking is fixed.
+
+Pipeline
+--------
+
+The pipeline is free-running. The interpolation window shifts every cycle,
+so the last columns of a line finish during blanking at the normal latency.
+Valid bits and the column count travel with the data. Each entry below is
+the ``clk_pix`` edge that loads the stage's registers, counted from the edge
+that captures a test pixel (edge 0).
+
+========  ==============================================================
+edge      stage
+========  ==============================================================
+0         input registers at the west edge; address and enables decoded
+1         macros clocked at the live column's address
+2         read data captured beside the macros
+3         rows 0 and -1 selected by the write pointer
+4         row pair by ``j``, and ``b - a`` (``gy``)
+5         vertical interpolation ``v``
+5 - 7     five-tap window; column ``t + 2`` arrives on edge 7
+8         taps after the edge rule and the integer shift, ``gx``
+9         four weighted taps
+10        sum, rounding and clamp (``r``)
+11        difference against the delayed test pixel (``d``)
+12        arbiter input registers at the east edge, gradient products
+13        arbitration, thresholds and seam mask; lane sums
+14        output register (``diff_data``, ``diff_valid``)
+========  ==============================================================
+
+The difference of a test pixel captured at edge 0 is on ``diff_data`` from
+edge 14, so the latency is 14 cycles against the limit of 15. The bench
+measures it as the number of ``clk_pix`` edges from the capturing edge to the
+edge that loads the output register.
+
+Line buffers
+------------
+
+Each reference has three line buffers, and each buffer is two
+``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros: ``lo`` holds lanes 0 to 3 and
+``hi`` lanes 4 to 7, with lane ``k`` in bits ``12(k mod 4) + 11`` to
+``12(k mod 4)``. Bits of lanes beyond
+``LANES`` are written as zero.
+
+The write pointer ``w`` is 0 after a pixel reset and steps by one (modulo 3)
+at every start-of-line after the first. During a line, buffer ``w`` is
+written at the column's address and the other two are read at the same
+address in the same cycle, so every macro does one access per cycle: row 0
+is buffer ``w - 1`` and row -1 is buffer ``w - 2`` (modulo 3). The live row
+is taken from the input register directly. Every read bit is captured by a
+flip-flop placed at the macro's pin, with no logic between.
+
+The macros are idle (``A_MEN`` low) in blanking and while ``scan_mode`` is
+high. ``A_DLY`` is tied high, the BIST inputs are tied off, and the bit mask
+is all ones.
+
+Clocks, resets and modes
+------------------------
+
+========  ===========  =====================  ==========================
+clock     period       uncertainty (setup)    use
+========  ===========  =====================  ==========================
+clk_pix   6.430 ns     0.19 ns                pixel pipeline, tracker
+          (ECO 6.176)
+clk_reg   40 ns        0.8 ns                 register port
+========  ===========  =====================  ==========================
+
+Hold uncertainty is 0.05 ns on both. The clocks are asynchronous to each
+other. In ``shift`` mode both run at 40 ns with ``scan_en`` and
+``scan_mode`` high.
+
+Each reset is active low and is synchronized to its own clock in both
+assertion and release by a two-stage synchronizer, so every flip-flop of a
+domain enters and leaves reset on a clock edge. A reset therefore needs its
+clock running. The minimum length of each reset is 4 cycles of its own
+clock. While a domain is in reset and for the 2 cycles of the synchronizer
+after its reset input rises, its port accepts nothing: ``reg_ack`` stays low
+and requests wait, and pixel beats are ignored with ``diff_valid`` low.
+
+A reset of one domain alone leaves the other domain and its port working.
+What each domain sees of the other's reset is given in the interface
+document. Both crossings are four-phase handshakes over held data. The held
+copies on each side are load-only registers that no reset clears, and
+their load enables change only on clock edges, so a transfer that a reset
+cuts is applied whole or not at all.
+
+While ``scan_mode`` is high both internal resets are held off and the
+macros are idle. ``scan_en`` drives the test enable of every clock gate.
+
+Floorplan
+---------
+
+The die is a rectangle in the ratio 3:2, long edges north and south, sized
+for 66% starting utilization: standard cells of the scan-inserted netlist
+(tie cells included and synthesis buffers removed) plus the macros, over the
+core area. The figures are derived from trial synthesis in ``runs/`` and are
+frozen at RTL freeze.
+
+The macros stand in four rows of three, centred in x, with their pin edges
+facing the logic.
+
+===  =============  ===========================  ================
+row  place          macros                       pins face
+===  =============  ===========================  ================
+D    north edge     right reference ``lo``       south
+C    centre, upper  right reference ``hi``       north
+B    centre, lower  left reference ``hi``        south
+A    south edge     left reference ``lo``        north
+===  =============  ===========================  ================
+
+Rows B and C stand back to back with no cells between them. The band
+between rows A and B holds the left reference path, and the band between C
+and D the right one. Each band spans the full core width, because the lanes
+are most of the logic. The input registers and write-data drivers of a
+reference sit at its band's west end, the test input registers and
+test-pixel delay beside the west ends of rows B and C, and the arbiter and
+output registers beside their east ends. The register block sits at the
+north-east end of the right band, below the register pins. Signals use
+Metal1 to Metal5.
+
+Clock tree, power and scan
+--------------------------
+
+The ``clk_pix`` tree is built from the west pin to a root near the die
+centre. The SRAM clock pins hang on a shallower branch, so that they lead
+the mean register clock by a designed advance, and the registers at ports
+are balanced to the mean.
+
+The power grid is Metal1 rails, Metal5 horizontal and TopMetal1 vertical
+straps, with Metal5 straps across each macro's Metal4 supply pins (``VDD!``
+and ``VDDARRAY!`` both on ``VDD``). The block's supply pins are on
+TopMetal1, and the chip feeds them from TopMetal2, which the block does not
+use.
+
+Full scan uses ``sg13g2_sdfrbpq`` flip-flops, swapped in after the
+floorplan and stitched by location after global placement, in 16 ``clk_pix``
+chains and one ``clk_reg`` chain. No chain mixes clocks or ends on a
+synchronizer's first stage.
