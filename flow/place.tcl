@@ -1,0 +1,32 @@
+# dde placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 3_scan
+read_constraints $flow_clk_pix_period
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Report the utilization that placement starts from
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+puts [format "place: utilization at the start %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+save_stage 4_place

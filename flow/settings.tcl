@@ -1,0 +1,86 @@
+# dde layout settings
+
+# Views of the kit as the flow and sign-off read them. The platform's copies of the kit's LEF name the
+# generated vias that sign-off's technology LEF knows, so a DEF from the kit's own LEF does not load there.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef]
+set corner_libs [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+               $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]]
+set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# design and constraints
+set top dde
+set sdc_func constraints/dde_func.sdc
+set sdc_scan constraints/dde_scan.sdc
+set flow_clk_pix_period 6.430
+set eco_clk_pix_period 6.176
+set thread_count 8
+
+# floorplan: outline
+set target_utilization 0.66
+set die_aspect 1.5
+set core_margin_x [expr {42 * 0.48}]
+set core_margin_y [expr {6 * 3.78}]
+
+# Leave the outline empty to size it from the netlist; give both figures once the outline is frozen.
+set frozen_die_width {}
+set frozen_die_height {}
+
+# floorplan: macro rows, south to north, each a pattern of the instances and their orientation
+set macro_rows {
+    A {*u_ref_l?u_linebuf?u_sram_lo?*u_macro MX}
+    B {*u_ref_l?u_linebuf?u_sram_hi?*u_macro R0}
+    C {*u_ref_r?u_linebuf?u_sram_hi?*u_macro MX}
+    D {*u_ref_r?u_linebuf?u_sram_lo?*u_macro R0}
+}
+set macro_gap 40.32
+set macro_halo 10.0
+set pin_keepout 3.78
+set channel_rows 6
+set channel_max_fill 0.70
+set band_max_fill 0.67
+
+# floorplan: pins by edge, each segment placed within a stretch of the floorplan (a band, the centre rows,
+# or the ends of the north edge beside row D) from one share of its length to another
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_segments {
+    ref_l   west  {ref_l_data* ref_l_valid ref_l_sol}    band_ab   0.05 0.95
+    test    west  {test_data* test_valid test_sol}        centre    0.04 0.44
+    clock   west  {clk_pix rst_pix_n}                     centre    0.48 0.52
+    ref_r   west  {ref_r_data* ref_r_valid ref_r_sol}    band_cd   0.05 0.95
+    diff    east  {diff_data* diff_valid}                 centre    0.02 0.98
+    scan    north {scan_en scan_mode scan_in* scan_out*}  west_end  0.10 0.90
+    reg     north {clk_reg rst_reg_n reg_*}               east_end  0.10 0.90
+}
+
+# layers
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# power grid
+set rail_width 0.44
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 75.6
+set topmetal1_strap_offset 13.6
+set macro_strap_width 2.2
+set macro_strap_pitch 19.2
+set macro_strap_offset 4.8
+
+# scan flop swap
+set scan_swap {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# placement, with the cells that repairs must not add
+set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
+set place_density 0.66
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

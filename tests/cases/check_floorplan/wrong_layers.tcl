@@ -1,0 +1,1 @@
+set max_signal_layer TopMetal1
