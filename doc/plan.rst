@@ -420,6 +420,32 @@ for 66% starting utilization: standard cells of the scan-inserted netlist
 core area. The figures are derived from trial synthesis in ``runs/`` and are
 frozen at RTL freeze.
 
+Trial synthesis at 8 lanes gives these areas (``runs/``, trial synthesis).
+The layout column counts every flip-flop at the area of its scan twin.
+
+==============  =========  =======  ============  =================
+unit            instances  cells    area (um2)    layout area (um2)
+==============  =========  =======  ============  =================
+dde_lane        16         85,808   1,188,714     1,327,450
+dde_track       2          12,990   171,092       189,018
+dde_input       1          1,465    67,347        87,015
+dde_arbiter     1          1,781    32,969        39,225
+dde_cdc         1          543      23,829        30,672
+whole block     1          106,752  1,596,090     1,813,215
+==============  =========  =======  ============  =================
+
+The outline follows from the cells at the start of placement, with scan
+flip-flops and tie cells counted and synthesis buffers removed
+(1,924,129 um2), and the twelve macros (850,199 um2)::
+
+    core area = (1,924,129 + 850,199) / 0.66 = 4.204 mm2
+    core      = 2524.80 x 1663.20 um (4.199 mm2, 66.07%)
+    die       = 2565.12 x 1708.56 um (3:2 within 0.1%)
+
+The core width is a whole number of sites and its height a whole number of
+rows. These figures come from the placement run of ``runs/`` (place-1) and
+stand until RTL freeze.
+
 The macros stand in four rows of three, centred in x, with their pin edges
 facing the logic.
 
