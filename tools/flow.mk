@@ -11,9 +11,33 @@ SYNTH_COMMAND = env DESIGN_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) 
 
 stage_command = env FLOW_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/$(TOP).v laypnr -exit flow/$(1).tcl
 
-IMAGE_COMMAND = env QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) IMAGE=$(IMAGE) \
+script_command = env FLOW_DIR=$(FLOW_DIR) STAGE=$(1) laypnr -exit $(2)
+
+image_command = env QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) IMAGE_DEF=$(1) IMAGE=$(2) \
 	openroad -exit -no_init -threads $(THREADS) flow/image.tcl
+
+views_command = env FLOW_DIR=$(FLOW_DIR) CORNER=$(1) laypnr -exit flow/views.tcl
 
 check_command = env FLOW_DIR=$(FLOW_DIR) START_DEF=$(1) PLACED_DEF=$(2) SETTINGS_OVERRIDE=$(3) laypnr -exit scripts/check_floorplan.tcl
 
 EARLY_COMMAND = signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/4_place.def
+
+# Equivalence of the routed netlist with the RTL. The checker refuses inputs reached through a link or lying
+# in its own folder, so it runs in the real folder with its inputs one below. The scan outputs leave both
+# sides, and scan_en is held at 0, where the scan muxes pass the functional data.
+EQ_DIR = $(shell mkdir -p $(BUILD_DIR)/eqcheck && cd $(BUILD_DIR)/eqcheck && pwd -P)
+EQ_WALL_S = 1800
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+EQUIV_COMMAND = rm -rf $(EQ_DIR)/in && mkdir -p $(EQ_DIR)/in \
+	&& gatesyn ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+		--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
+	&& python3 scripts/remove_port.py $(FLOW_DIR)/7_route.v $(EQ_DIR)/in/net.v scan_out \
+	&& cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages \
+	&& sed -e "s|@TOP@|$(TOP)|" -e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@THREADS@|$(THREADS)|" \
+		-e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SYNTH_LIBS),\"$(lib)\")))|" \
+		tools/eqcheck_job.yaml >$(EQ_DIR)/job.yaml \
+	&& cd $(EQ_DIR) && eqcheck --config job.yaml
+EQUIV_JOB = tools/eqcheck_job.yaml

@@ -48,7 +48,7 @@ set ::CLK_PIX_PERIOD $::env(SYNTH_CLK_PIX_PERIOD)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 read_sdc -read_dir /opt/signoff $::env(SDC_SCAN)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # reports and netlists
 report_results > $out_dir/results.rpt
