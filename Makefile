@@ -9,21 +9,33 @@ THREADS := 8
 SYNTH_CLK_PIX_PERIOD ?= 6.176
 SYNTH_EFFORT ?= medium
 IMAGE ?= doc/img/placed.png
+ROUTED_IMAGE ?= doc/img/routed.png
+PYTHON_EXE ?= /opt/eda/bin/python3
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 include tools/flow.mk
+include tools/checks.mk
 
 STAMP := scripts/stamp.sh
 CONSTRAINTS := constraints/dde_func.sdc constraints/dde_shift.sdc constraints/dde_scan.sdc
 LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl
+ROUTE_SUMMARIES := $(FLOW_DIR)/reports/route_summary.rpt $(FLOW_DIR)/reports/route_summary_shift.rpt
+
+GDS_COMMAND = $(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	--lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+	--gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
+	--top $(TOP) $(FLOW_DIR)/7_route.def $(FLOW_DIR)/$(TOP).gds
 
 # RTL sources named by the file list, relative to the checkout or to the list
 RTL_FILES = $(shell test -f $(RTL_LIST) && sed -e 's,//.*,,' -e 's,\#.*,,' $(RTL_LIST) | \
 	while read -r name; do test -z "$$name" || { test -e "$$name" && echo "$$name" || echo "$(dir $(RTL_LIST))$$name"; }; done)
 
-.PHONY: all synth floorplan pdn scan place place-report image flow-ci ci check-floorplan \
-	check-floorplan-selftest early clean FORCE
+.PHONY: all synth floorplan pdn scan place place-report cts global-route route route-report image image-routed \
+	gds views flow-ci ci check-floorplan check-floorplan-selftest check-route check-route-selftest early equivalence \
+	signoff clean FORCE
 
 all: flow-ci
 
@@ -33,9 +45,17 @@ pdn: $(FLOW_DIR)/pdn.stamp
 scan: $(FLOW_DIR)/scan_swap.stamp
 place: $(FLOW_DIR)/place_report.stamp
 place-report: $(FLOW_DIR)/place_report.stamp
+cts: $(FLOW_DIR)/cts.stamp
+global-route: $(FLOW_DIR)/global_route.stamp
+route: $(FLOW_DIR)/route.stamp
+route-report: $(FLOW_DIR)/route_report.stamp
+equivalence: $(BUILD_DIR)/equivalence.stamp
 image: $(FLOW_DIR)/image.stamp
-flow-ci: place check-floorplan
-ci: flow-ci check-floorplan-selftest early
+image-routed: $(FLOW_DIR)/image_routed.stamp
+gds: $(FLOW_DIR)/gds.stamp
+views: $(BUILD_DIR)/views.stamp
+flow-ci: route-report check-floorplan check-route
+ci: bench-signoff flow-ci check-floorplan-selftest check-route-selftest early equivalence xcheck-selftest scan-check-selftest
 
 $(SYNTH_DIR)/synth.stamp: FORCE
 	@test -f $(RTL_LIST) || { echo "synth: file list $(RTL_LIST) is missing" >&2; exit 1; }
@@ -55,7 +75,7 @@ $(FLOW_DIR)/scan_swap.stamp: $(FLOW_DIR)/pdn.stamp FORCE
 		-- '$(call stage_command,scan_swap)'
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/scan_swap.stamp FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/place.log $(FLOW_DIR)/3_scan.odb flow/place.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
+	@$(STAMP) $@ $(FLOW_DIR)/place.log $(FLOW_DIR)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
 		-- '$(call stage_command,place)'
 
 $(FLOW_DIR)/place_report.stamp: $(FLOW_DIR)/place.stamp FORCE
@@ -63,9 +83,48 @@ $(FLOW_DIR)/place_report.stamp: $(FLOW_DIR)/place.stamp FORCE
 		$(CONSTRAINTS) -- '$(call stage_command,place_report)'
 	@cat $(FLOW_DIR)/reports/place_summary.rpt
 
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.stamp FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/cts.log $(FLOW_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
+		-- '$(call stage_command,cts)'
+
+$(FLOW_DIR)/global_route.stamp: $(FLOW_DIR)/cts.stamp FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/global_route.log $(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(LAYOUT_SCRIPTS) \
+		$(CONSTRAINTS) -- '$(call stage_command,global_route)'
+
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/global_route.stamp FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/route.log $(FLOW_DIR)/6_grt.odb flow/route.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
+		-- '$(call stage_command,route)'
+
+$(FLOW_DIR)/route_report.stamp: $(FLOW_DIR)/route.stamp FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/route_report.log $(FLOW_DIR)/7_route.odb flow/route_report.tcl $(LAYOUT_SCRIPTS) \
+		$(CONSTRAINTS) scripts/clock_report.tcl scripts/scan_chains.tcl doc/plan.rst \
+		-- '$(call stage_command,route_report) && env MODE=shift $(call stage_command,route_report) \
+		&& $(call script_command,7_route,scripts/scan_chains.tcl) && $(call script_command,7_route,scripts/clock_report.tcl)'
+	@cat $(FLOW_DIR)/reports/route_summary.rpt $(FLOW_DIR)/reports/route_summary_shift.rpt $(FLOW_DIR)/reports/clock.rpt
+
+$(BUILD_DIR)/equivalence.stamp: $(FLOW_DIR)/route_report.stamp FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/equivalence.log $(FLOW_DIR)/7_route.v $(RTL_LIST) $(RTL_FILES) tools/flow.mk \
+		$(EQUIV_JOB) scripts/remove_port.py -- '$(EQUIV_COMMAND)'
+	@tail -1 $(BUILD_DIR)/equivalence.log
+
 $(FLOW_DIR)/image.stamp: $(FLOW_DIR)/place.stamp FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/image.log $(FLOW_DIR)/4_place.def flow/image.tcl flow/settings.tcl \
-		-- '$(IMAGE_COMMAND)'
+		-- '$(call image_command,$(FLOW_DIR)/4_place.def,$(IMAGE))'
+
+$(FLOW_DIR)/image_routed.stamp: $(FLOW_DIR)/route.stamp FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/image_routed.log $(FLOW_DIR)/7_route.def flow/image.tcl flow/settings.tcl \
+		scripts/shrink_png.py -- '$(call image_command,$(FLOW_DIR)/7_route.def,$(FLOW_DIR)/routed.png) \
+		&& python3 scripts/shrink_png.py $(FLOW_DIR)/routed.png $(ROUTED_IMAGE)'
+
+# GDS of the routed design with the kit's cell and SRAM layouts
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/route.stamp FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/gds.log $(FLOW_DIR)/7_route.def scripts/merge_gds.py -- '$(GDS_COMMAND)'
+
+# Hand-off views, the timing view of each corner written in a session of its own
+$(BUILD_DIR)/views.stamp: $(FLOW_DIR)/route.stamp FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/views.log $(FLOW_DIR)/7_route.odb flow/views.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
+		-- '$(call views_command,) && $(call views_command,slow) && $(call views_command,fast)'
+	@ls -l $(BUILD_DIR)/handoff
 
 check-floorplan: $(FLOW_DIR)/place.stamp
 	$(call check_command,$(FLOW_DIR)/3_scan.def,$(FLOW_DIR)/4_place.def,)
@@ -82,8 +141,37 @@ check-floorplan-selftest: $(FLOW_DIR)/place.stamp
 		>$(FLOW_DIR)/selftest/wrong_layers.log 2>&1; then \
 		echo "check-floorplan-selftest: signal layers above Metal5 passed" >&2; exit 1; fi
 	@grep 'check_floorplan: FAIL' $(FLOW_DIR)/selftest/wrong_layers.log
+	sed -f tests/cases/check_floorplan/crossed_chains.sed $(FLOW_DIR)/4_place.def >$(FLOW_DIR)/selftest/crossed_chains.def
+	@if $(call check_command,$(FLOW_DIR)/3_scan.def,$(FLOW_DIR)/selftest/crossed_chains.def,) \
+		>$(FLOW_DIR)/selftest/crossed_chains.log 2>&1; then \
+		echo "check-floorplan-selftest: crossed scan chains passed" >&2; exit 1; fi
+	@grep 'check_floorplan: FAIL' $(FLOW_DIR)/selftest/crossed_chains.log
 	$(call check_command,$(FLOW_DIR)/3_scan.def,$(FLOW_DIR)/4_place.def,)
-	@echo "check-floorplan-selftest: 2 bad cases failed, the placed design passed"
+	@echo "check-floorplan-selftest: 3 bad cases failed, the placed design passed"
+
+# The routed design against the CI rules, less what signoff/pending lists
+check-route: $(FLOW_DIR)/route_report.stamp
+	python3 scripts/check_route.py --pending signoff/pending $(ROUTE_SUMMARIES)
+
+# The check must fail on a summary with misses that the pending list does not cover
+check-route-selftest: $(FLOW_DIR)/route_report.stamp
+	@mkdir -p $(FLOW_DIR)/selftest
+	@if python3 scripts/check_route.py --pending tests/cases/check_route/pending tests/cases/check_route/bad_summary.rpt \
+		$(FLOW_DIR)/reports/route_summary_shift.rpt >$(FLOW_DIR)/selftest/check_route.log 2>&1; then \
+		cat $(FLOW_DIR)/selftest/check_route.log; echo "check-route-selftest: a summary with misses passed" >&2; exit 1; fi
+	@grep -q 'FAIL unrouted nets: 2' $(FLOW_DIR)/selftest/check_route.log
+	@grep -q 'FAIL setup WNS' $(FLOW_DIR)/selftest/check_route.log
+	@grep -q 'pending router DRC violations: 3' $(FLOW_DIR)/selftest/check_route.log
+	@if python3 scripts/check_route.py --pending tests/cases/check_route/pending $(FLOW_DIR)/reports/route_summary.rpt \
+		>$(FLOW_DIR)/selftest/check_route_missing.log 2>&1; then \
+		echo "check-route-selftest: a summary without the shift figures passed" >&2; exit 1; fi
+	@grep -q 'is missing from the reports' $(FLOW_DIR)/selftest/check_route_missing.log
+	python3 scripts/check_route.py --pending signoff/pending $(ROUTE_SUMMARIES)
+	@echo "check-route-selftest: 2 bad cases failed, the routed design passed"
+
+# Full sign-off of the routed design
+signoff: $(FLOW_DIR)/route_report.stamp $(FLOW_DIR)/gds.stamp
+	signoff run signoff/$(TOP).toml
 
 early: $(FLOW_DIR)/place.stamp
 	@test -f signoff/$(TOP).toml || { echo "early: signoff/$(TOP).toml is missing" >&2; exit 1; }

@@ -471,18 +471,142 @@ Metal1 to Metal5.
 Clock tree, power and scan
 --------------------------
 
-The ``clk_pix`` tree is built from the west pin to a root near the die
-centre. The SRAM clock pins hang on a shallower branch, so that they lead
-the mean register clock by a designed advance, and the registers at ports
-are balanced to the mean.
+Clock trees
+~~~~~~~~~~~
 
-The power grid is Metal1 rails, Metal5 horizontal and TopMetal1 vertical
-straps, with Metal5 straps across each macro's Metal4 supply pins (``VDD!``
-and ``VDDARRAY!`` both on ``VDD``). The block's supply pins are on
-TopMetal1, and the chip feeds them from TopMetal2, which the block does not
-use.
+The ``clk_pix`` tree runs from the west pin along a buffered trunk to a
+root buffer at the middle of the core in x, just north of the centre macro
+rows, and fans out from there. Every leaf buffer drives at most 8 sinks,
+which is the kit's fanout limit, and the tree builder is held to a skew of
+0.1 ns. The clock gates' branches are balanced against the free ones.
+``clk_reg`` has a tree of its own. The registers at ports need no branch of
+their own, because the whole register tree stays within a few percent of
+the period of its mean arrival.
+
+The twelve SRAM clock pins are taken off the tree while it is built and
+hang on a shallower branch from the root's input: one buffer for the
+branch and one for each macro row. The flow then adds buffers in front of
+the row buffers until the macros lead the mean register arrival by the
+designed advance.
+
+The advance is derived at the slow corner for the ECO period (6.176 ns),
+with the 5% late derate and 0.19 ns of setup uncertainty. The read data is
+captured by a flip-flop at the macro pin, so the read path is the macro's
+clock-to-output (5.26 to 5.55 ns, 5.83 ns derated), about 0.35 ns of setup
+of the capturing flip-flop and the uncertainty. It meets the period when
+the macro clock leads the register clock by at least
+5.83 + 0.35 + 0.19 - 6.176 = 0.19 ns. The lead costs the paths into the
+macro the same time: address, data and mask must arrive one period after
+the register clock, less the advance, less the macro's input setup (up to
+0.85 ns), which leaves them about 4.4 ns at an advance of 0.8 ns. The lead
+also helps hold at the macro inputs, whose data and mask hold is 1.08 ns at
+the slow corner and 0.42 ns at the fast one: with an advance of 0.8 ns the
+launching register and its wire need only 1.08 + 0.05 - 0.8 = 0.33 ns
+(slow), and at the fast corner the advance of about 0.36 ns leaves
+0.42 + 0.05 - 0.36 = 0.11 ns. An advance of 0.8 ns therefore gives the
+read path 0.6 ns of margin at the ECO period while the hold repair at the
+macro inputs stays small. The flow's repairs keep 0.1 ns of hold margin,
+which the SRAM inputs need.
+
+The repairs after the tree and after global routing aim 0.2 ns past the
+base period, toward the ECO period. The logic is sized for 6.176 ns in
+synthesis, so the routed base meets 6.176 ns with no failing path (0% of
+the instances, against a target of about 1%), and repairs
+aimed 0 or 0.1 ns past the base period gave the same slack.
+
+``scripts/clock_report.tcl`` measures the figures below on a database
+(arrivals midway between the early and late derates) and fails when a
+figure lies outside its limits or is missing.
+
+.. table:: Clock tree figures
+
+   ==========  =======  ======  ===========  ==========
+   figure      clock    corner  least (ns)   most (ns)
+   ==========  =======  ======  ===========  ==========
+   advance     clk_pix  slow    0.70         0.90
+   advance     clk_pix  fast    0.30         0.60
+   skew        clk_pix  slow    -            0.30
+   skew        clk_pix  fast    -            0.15
+   skew        clk_reg  slow    -            0.30
+   skew        clk_reg  fast    -            0.15
+   insertion   clk_pix  slow    -            2.50
+   insertion   clk_pix  fast    -            1.20
+   insertion   clk_reg  slow    -            2.50
+   insertion   clk_reg  fast    -            1.20
+   ==========  =======  ======  ===========  ==========
+
+The advance is the mean register arrival less the mean macro clock
+arrival. The skew is the spread of the register arrivals, macros left out,
+and the insertion delay is the latest register arrival. A register skew of
+0.30 ns keeps every register at a port within the sign-off bound of 3% of
+the period (0.19 ns) of the mean.
+
+Power grid
+~~~~~~~~~~
+
+The grid is Metal1 rails on the rows, Metal5 straps along the rows and
+TopMetal1 straps across them, with Metal5 straps across each macro's
+Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` both on ``VDD``). The
+TopMetal1 straps are 2.2 um wide at a pitch of 75.6 um for each net and are
+the block's supply pins over their whole length. TopMetal2 is not used.
+The rails join TopMetal1 through stacked vias at every crossing.
+
+Each Metal5 strap lies midway between two rails. A strap over a rail of
+the other net would block that rail's via stack to TopMetal1, and the grid
+generator then stops with PDN-0179, which is what a strap pitch of 75.6 um
+with VDD and VSS half a pitch apart did: both straps then lie over rails of
+one parity.
+
+The chip feeds the block where its TopMetal2 straps cross the TopMetal1
+pins. The chip's straps are taken as horizontal pairs at a pitch of
+151.2 um, VDD at 37.8 um above the block's south edge and VSS 75.6 um
+above each VDD strap, which gives about 390 feed points for each net.
+``scripts/power_sources.py`` writes these points from the routed DEF into
+``signoff/dde_power.toml``.
+
+The static drop is small next to the limit of 3% of the supply for each
+rail. On the placed design at the fast corner (240 mW at an activity of
+0.2, before the clock trees), the grid drops 5.2 mV (0.39%) with or without
+the Metal5 core straps, and 6.3 mV (0.48%) when the chip's pitch is four
+times as wide. The drop lies in the Metal1 rails next to the cells,
+because the Metal5 straps run parallel to the rails and join them only
+through TopMetal1. The Metal5 core straps are therefore made as narrow and
+as sparse as the grid allows: 1.6 um at a pitch of 151.2 um (40 rows) for
+each net, which takes about 9 of the 360 Metal5 tracks of each pitch
+(2.5%). On the routed design with its clock trees (282 mW at the fast
+corner, activity 0.2) the drop is 7.4 mV on ``VDD`` and 9.1 mV on ``VSS``
+(0.56% and 0.69%). These are the flow's own estimates. The sign-off figure
+comes from the workload's activity at the typical corner.
+
+Scan
+~~~~
 
 Full scan uses ``sg13g2_sdfrbpq`` flip-flops, swapped in after the
-floorplan and stitched by location after global placement, in 16 ``clk_pix``
-chains and one ``clk_reg`` chain. No chain mixes clocks or ends on a
-synchronizer's first stage.
+floorplan and stitched by location after global placement
+(``flow/scan_stitch.tcl``). There are 17 chains:
+
+=======  =========  ===============  ===========================================
+chains   clock      flip-flops       area
+=======  =========  ===============  ===========================================
+0 - 15   clk_pix    902 to 904 each  16 strips of equal count, west to east
+16       clk_reg    372              all ``clk_reg`` flip-flops
+=======  =========  ===============  ===========================================
+
+Each chain runs through its flip-flops in two columns, the first south and
+the second north, swept in bands of two rows, so that it crosses the centre
+macro rows twice. Its first and last flip-flop are the northmost ungated
+ones of its first and second half, no synchronizer stage and none in a
+macro channel, within 350 um of the north edge. The first stage of each
+synchronizer is followed by its own second stage, so that it feeds no other
+flip-flop and never ends a chain. The chains' outputs replace the tie cells
+of ``scan_out``, and ``scan_en`` gets a buffer tree from the placement's
+repair. The register block is held in the north-east corner, below its
+pins, so that the ``clk_reg`` chain ends near the north edge too.
+
+No chain mixes clocks, so no lockup latch is needed between domains. A
+chain does cross between gated and ungated branches of its clock, but the
+tree balances the gated branches against the free ones and the flow
+repairs hold on every shift path, so no lockup latch is used there either.
+``scripts/scan_chains.tcl`` prints the chains into
+``build/flow/reports/scan_chains.rpt``, and the floorplan check holds them
+to the rules above.

@@ -23,13 +23,23 @@ proc load_stage {name} {
     read_db $build_dir/$name.odb
 }
 
-# Read the constraints, scan enable left open for the flow's own repairs
-proc read_constraints {period} {
-    global sdc_func sdc_scan
+# Read the constraints for the repairs, with scan enable left open, or as sign-off reads a mode
+proc read_constraints {period {mode repair}} {
+    global sdc_func sdc_scan sdc_shift
     set ::CLK_PIX_PERIOD $period
-    set ::scan_en_free 1
-    read_sdc $sdc_func
+    set ::scan_en_free [expr {$mode eq "repair"}]
+    if {$mode eq "shift"} {
+        read_sdc $sdc_shift
+    } else {
+        read_sdc $sdc_func
+    }
     read_sdc $sdc_scan
+
+    # Leave the scan controls' own paths out of the repairs. Sign-off holds both at a constant in every
+    # mode, and only the shift paths that scan_en opens need repair here.
+    if {$mode eq "repair"} {
+        set_false_path -from [get_ports {scan_en scan_mode}]
+    }
     source $::platform/setRC.tcl
     set_dont_use $::layout_dont_use
 }
@@ -145,4 +155,123 @@ proc band_fill {box} {
         set free_area [expr {$free_area + ($right - $left - $covered) * ($row_y1 - $row_y0)}]
     }
     list $cell_area $free_area
+}
+
+# Follow a clock pin back through buffers and clock gates to its port; give the port and the gate count
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    set gates 0
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} { return [list [[lindex $ports 0] getName] $gates] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set input [expr {[string match *lgcp* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+        if {$input eq "CLK"} { incr gates }
+        set pin [$cell findITerm $input]
+        if {$pin eq "NULL"} break
+        set net [$pin getNet]
+    }
+    return [list {} $gates]
+}
+
+proc is_scan_flop {inst} {
+    string match sg13g2_sdf* [[$inst getMaster] getName]
+}
+
+# A synchronizer's first stage, by the wrappers' register name
+proc is_first_stage {inst} {
+    string match *stage1_q* [$inst getName]
+}
+
+# Give the scan flops and ports that a scan net reaches, through buffers, delay cells and inverters
+proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [$net getName] in $seen} continue
+        lappend seen [$net getName]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^sg13g2_(buf|dlygate|inv|clkbuf)} $name]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Trace every chain from scan_in[i] to the port it reaches; give a dict of chain to its flops and end port
+proc trace_scan_chains {count} {
+    set block [ord::get_db_block]
+    set chains [dict create]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set flops {}
+        set visited [dict create]
+        set end {}
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+        while {$net ne "NULL"} {
+            set loads [scan_loads $net]
+            if {[llength $loads] != 1} {
+                set end [list broken [llength $loads]]
+                break
+            }
+            lassign [lindex $loads 0] kind target
+            if {$kind eq "port"} {
+                set end $target
+                break
+            }
+            if {[dict exists $visited $target]} {
+                set end [list loop [$target getName]]
+                break
+            }
+            dict set visited $target 1
+            lappend flops $target
+            set net [[$target findITerm Q] getNet]
+        }
+        dict set chains $chain [dict create flops $flops end $end]
+    }
+    return $chains
+}
+
+# Give a clock pin's rising arrival at one corner, midway between early and late, in ns
+proc clock_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return {}
+}
+
+proc is_block_pin {pin} {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}
+}
+
+# Give the mean rising arrival of a clock's register clock pins at one corner, macros and clock gates aside
+proc register_mean_arrival {clock scene} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {[is_block_pin $pin]} continue
+        set time [clock_arrival $pin $scene]
+        if {$time eq ""} continue
+        set sum [expr {$sum + $time}]
+        incr count
+    }
+    expr {$count ? $sum / $count : 0.0}
 }

@@ -131,6 +131,26 @@ foreach row {A B C D} {
 }
 block_area $row_x0 [dict get $row_bottom B] $row_x1 [expr {[dict get $row_bottom C] + $macro_height}]
 
+# Keep the placer out of the mouths of the gaps between macros, on their pin-edge side, so that the routes
+# through a gap can fan out before they reach the cells
+set mouth_depth [expr {$pin_keepout + $gap_mouth_rows * $row_height}]
+foreach {row entry} $macro_rows {
+    set orientation [lindex $entry 1]
+    set y [dict get $row_bottom $row]
+    if {$orientation eq "R0"} {
+        set y0 [expr {$y - $mouth_depth}]
+        set y1 $y
+    } else {
+        set y0 [expr {$y + $macro_height}]
+        set y1 [expr {$y0 + $mouth_depth}]
+    }
+    for {set gap 1} {$gap < 3} {incr gap} {
+        set x1 [expr {$row_x0 + $gap * ($macro_width + $macro_gap)}]
+        set mouth [block_area [expr {$x1 - $macro_gap - $macro_halo}] $y0 [expr {$x1 + $macro_halo}] $y1]
+        $mouth setSoft
+    }
+}
+
 # Fence each macro's pin-edge channel for the cells that only it connects to (capture and launch registers,
 # tie cells of its constant pins), so the rest of the channel stays free for its pin wiring.
 set channel_height [expr {$channel_rows * $row_height}]
@@ -173,6 +193,23 @@ foreach place $macro_places {
         exit 1
     }
 }
+
+# Hold the register block in the north-east corner below its pins, so that the register chain can start
+# and end near the north edge. Other cells may share the corner.
+set corner_x0 [expr {$row_x1 + $macro_halo}]
+set corner_y0 [expr {[dict get $row_bottom D] - $register_corner_rows * $row_height}]
+set region [odb::dbRegion_create $block register_corner]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [um $corner_x0] [um $corner_y0] [um $core_x1] [um $core_y1]
+set group [odb::dbGroup_create $region register_corner]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match $register_block_pattern [$inst getName]] && [$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts [format "floorplan: register corner from (%.1f, %.1f) holds %d cells of %s" $corner_x0 $corner_y0 $members $register_block_pattern]
 
 # Place the pins by edge, each interface in its stretch of the floorplan
 set band_ab [list [expr {[dict get $row_bottom A] + $macro_height}] [dict get $row_bottom B]]

@@ -13,13 +13,16 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid of Metal1 rails under TopMetal1 straps, which are also the block's supply pins. Metal5 straps
-# run only across the macros: over the rows they would cut the rails under them off from the stacked vias.
+# Core grid of Metal1 rails, Metal5 straps along the rows and TopMetal1 straps across them. The rails join
+# TopMetal1 by stacked vias, which pass between the Metal5 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
+    -offset $metal5_strap_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch \
     -offset $topmetal1_strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Cross every macro's upright Metal4 supply pins with Metal5 straps, which the TopMetal1 straps join
 define_pdn_grid -name macros -macro -cells $macro_master -grid_over_boundary -halo {0 0 0 0}

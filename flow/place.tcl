@@ -24,6 +24,12 @@ puts [format "place: utilization at the start %.2f%% (cells %.0f um2, macros %.0
     [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 
 global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains by the global placement, then let repair buffer them and the scan enable
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Put a buffer on every port, also where the logic stands next to its pin
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

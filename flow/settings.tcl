@@ -19,6 +19,7 @@ set site_width 0.48
 set top dde
 set sdc_func constraints/dde_func.sdc
 set sdc_scan constraints/dde_scan.sdc
+set sdc_shift constraints/dde_shift.sdc
 set flow_clk_pix_period 6.430
 set eco_clk_pix_period 6.176
 set thread_count 8
@@ -44,8 +45,11 @@ set macro_gap 40.32
 set macro_halo 10.0
 set pin_keepout 3.78
 set channel_rows 6
+set gap_mouth_rows 12
 set channel_max_fill 0.70
 set band_max_fill 0.67
+set register_block_pattern u_regs.*
+set register_corner_rows 20
 
 # floorplan: pins by edge, each segment placed within a stretch of the floorplan (a band, the centre rows,
 # or the ends of the north edge beside row D) from one share of its length to another
@@ -74,13 +78,51 @@ set macro_strap_width 2.2
 set macro_strap_pitch 19.2
 set macro_strap_offset 4.8
 
+# Metal5 straps run along the rows, so each is centred between two rails (the offset is a strap's centre
+# above the core's edge). A strap over a rail of the other net would block that rail's via stack to
+# TopMetal1 (PDN-0179).
+set metal5_strap_width 1.6
+set metal5_strap_pitch [expr {40 * $row_height}]
+set metal5_strap_offset [expr {20.5 * $row_height}]
+
 # scan flop swap
 set scan_swap {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# scan chains: 16 on clk_pix in strips by x and the last on clk_reg, each laid as two columns that cross
+# the centre macro rows once each, swept in bands of two rows
+set scan_chain_count 17
+set scan_register_chain 16
+set scan_columns 2
+set scan_band [expr {2 * $row_height}]
+set scan_end_reach 350.0
+set scan_length_spread 4
+
 # placement, with the cells that repairs must not add
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
 set place_density 0.66
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# The global router takes back a little less of Metal4 and Metal5 than the placer assumes, which clears the
+# last few overfull edges at the east ends of the centre rows
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.1 Metal5 0.1}
+
+# clock trees, with the macro clock pins on a branch of their own that leads the registers
+set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_cell sg13g2_buf_16
+set clock_cluster_size 8
+set clock_max_skew 0.1
+set macro_clock_advance 0.8
+set macro_clock_tolerance 0.05
+set macro_clock_cell sg13g2_buf_8
+
+# routing, antenna diodes and fillers (fill cells alone, since decap cells break rule M1.b)
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 30
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# timing repair after the tree and after global routing, aimed past the base period for the ECO period
+set setup_repair_margin 0.2
+set hold_repair_margin 0.1

@@ -243,6 +243,41 @@ foreach inst [$block getInsts] {
 verdict [expr {$flops > 0 && ![llength $plain]}] "$flops flops, [llength $plain] without scan [lrange $plain 0 2]"
 verdict [expr {![llength $stray]}] "scan enables reach scan_en, [llength $stray] do not [lrange $stray 0 2]"
 
+# scan chains: each from its scan input to its scan output on one clock, balanced, ends ungated near the north
+set chains [trace_scan_chains $scan_chain_count]
+set die_top [microns [$die yMax]]
+set on_chains 0
+set pixel_lengths {}
+dict for {chain entry} $chains {
+    set flops [dict get $entry flops]
+    set end [dict get $entry end]
+    incr on_chains [llength $flops]
+    verdict [expr {$end eq "scan_out\[$chain\]"}] "chain $chain runs from scan_in\[$chain\] through [llength $flops] flops to $end"
+    if {![llength $flops]} continue
+    set wanted [expr {$chain == $scan_register_chain ? "clk_reg" : "clk_pix"}]
+    set strays 0
+    foreach inst $flops {
+        if {[lindex [clock_source [$inst findITerm CLK]] 0] ne $wanted} { incr strays }
+    }
+    verdict [expr {$strays == 0}] "chain $chain is on $wanted alone ($strays flops on another clock)"
+    if {$chain != $scan_register_chain} { lappend pixel_lengths [llength $flops] }
+    foreach {label inst} [list first [lindex $flops 0] last [lindex $flops end]] {
+        set gates [lindex [clock_source [$inst findITerm CLK]] 1]
+        set box [$inst getBBox]
+        set reach [expr {$die_top - [microns [$box yMax]]}]
+        verdict [expr {$gates == 0 && ![is_first_stage $inst] && $reach <= $scan_end_reach}] \
+            [format "chain %d %s flop %s is ungated, no first stage, %.0f um from the north edge (at most %.0f)" \
+                $chain $label [$inst getName] $reach $scan_end_reach]
+    }
+}
+set scan_flops 0
+foreach inst [$block getInsts] { if {[is_scan_flop $inst]} { incr scan_flops } }
+verdict [expr {$on_chains == $scan_flops}] "$on_chains of $scan_flops scan flops are on a chain"
+if {[llength $pixel_lengths]} {
+    set spread [expr {[tcl::mathfunc::max {*}$pixel_lengths] - [tcl::mathfunc::min {*}$pixel_lengths]}]
+    verdict [expr {$spread <= $scan_length_spread}] "pixel chains differ in length by $spread flops (at most $scan_length_spread)"
+}
+
 if {$failures} {
     puts "check_floorplan: $failures checks failed"
     exit 1

@@ -1,0 +1,1 @@
+s/^ assign scan_out\[10\] = .*;/ assign scan_out[10] = scan_in[10];/
