@@ -7,6 +7,12 @@ synth = "build/synth/dde.v"
 def = "build/flow/7_route.def"
 gds = "build/flow/dde.gds"
 
+# scan ports, budgets of the scan-port constraints in both modes
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
