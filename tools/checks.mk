@@ -50,18 +50,18 @@ scan-check:
 	@grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log || { tail -20 $(SCAN_DIR)/shift.log; exit 1; }
 	@tail -3 $(SCAN_DIR)/shift.log
 
-# A cut scan enable must fail the shift, a bypassed chain the trace
+# A cut scan enable must fail the shift, a shortened chain the trace
 scan-check-selftest: scan-check
-	@mkdir -p $(SCAN_DIR)/cut_enable $(SCAN_DIR)/bypass_chain
+	@mkdir -p $(SCAN_DIR)/cut_enable $(SCAN_DIR)/short_chain
 	sed -f tests/cases/scan/cut_enable.sed $(SCAN_NETLIST) >$(SCAN_DIR)/cut_enable/netlist.v
 	cp $(SCAN_DIR)/chains.svh $(SCAN_DIR)/cut_enable/chains.svh
 	@if $(call scan_sim_command,$(SCAN_DIR)/cut_enable/netlist.v,$(SCAN_DIR)/cut_enable) \
 		>$(SCAN_DIR)/cut_enable/shift.log 2>&1; then \
 		echo "scan-check-selftest: a cut scan enable passed" >&2; exit 1; fi
 	@grep -q '^SCAN FAIL' $(SCAN_DIR)/cut_enable/shift.log
-	sed -f tests/cases/scan/bypass_chain.sed $(SCAN_NETLIST) >$(SCAN_DIR)/bypass_chain/netlist.v
-	@if $(call scan_trace_command,$(SCAN_DIR)/bypass_chain/netlist.v,$(SCAN_DIR)/bypass_chain) \
-		>$(SCAN_DIR)/bypass_chain/trace.log 2>&1; then \
-		echo "scan-check-selftest: a bypassed chain passed" >&2; exit 1; fi
-	@grep -q 'scan_trace: FAIL' $(SCAN_DIR)/bypass_chain/trace.log
-	@echo "scan-check-selftest: the cut enable and the bypassed chain failed, the routed netlist passed"
+	sed -f tests/cases/scan/short_chain.sed $(SCAN_NETLIST) >$(SCAN_DIR)/short_chain/netlist.v
+	@if $(call scan_trace_command,$(SCAN_DIR)/short_chain/netlist.v,$(SCAN_DIR)/short_chain) \
+		>$(SCAN_DIR)/short_chain/trace.log 2>&1; then \
+		echo "scan-check-selftest: a shortened chain passed" >&2; exit 1; fi
+	@grep -q 'scan_trace: FAIL' $(SCAN_DIR)/short_chain/trace.log
+	@echo "scan-check-selftest: the cut enable and the shortened chain failed, the routed netlist passed"
