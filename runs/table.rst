@@ -38,3 +38,13 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - n/a
      - 1,924,129 (scan flops)
      - ``place_1.rst``
+   * - route-3
+     - ad01ff8
+     - detailed routing, GDS
+     - +0.555 at 6.430 (sign-off +0.533), +0.301 at 6.176
+     - 0.0
+     - +0.082 (sign-off +0.081)
+     - 0
+     - 0
+     - 1,942,656
+     - ``route_1.rst``
