@@ -11,7 +11,7 @@ XCHECK_COMMAND = mkdir -p $(XCHECK_DIR) && \
 	poppy sim $(SIM_CELLS) $(SIM_SRAM) $(RTL_FILES) tests/xcheck/dde_xcheck_tb.sv \
 	--top dde_xcheck_tb --seed 1
 
-BENCH_SIGNOFF_COMMAND = signoff run signoff/$(TOP).toml --only lock,design,bench,mutants \
+BENCH_SIGNOFF_COMMAND = signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants \
 	--out $(BUILD_DIR)/signoff_bench
 
 .PHONY: xcheck xcheck-selftest bench-signoff

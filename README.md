@@ -28,6 +28,7 @@ bench figures from the sign-off bench check at commit d32817f.
 | scan shift | 25 MHz | met; 17 chains traced and shifted on the routed netlist | `make scan-check` |
 | throughput | 1 pixel per lane per cycle | 1.0 (bench_lane_pixels_per_cycle) | bench workload run |
 | latency | at most 15 cycles | 14 (bench_latency_cycles) | bench workload run |
+| bench | self-checking, mutants, coverage | 11 runs pass; mutants 96.7% and 95% of control; lines and branches 100% | sign-off bench, mutants and coverage checks |
 | cells | about 105,000 | 106,752 synthesized (buffers removed, ties counted); 121,600 instances routed | runs/trial_synthesis.rst |
 | starting utilization | 66% | 66.07%; 66.29% after routing | runs/place_1.rst |
 | band utilization | at most about 66% | 58.3% (A-B), 58.7% (C-D) | runs/place_1.rst |
@@ -83,7 +84,12 @@ Items that sign-off fails and that are accepted for now stand in
   shift mode stay pending.
 - The sign-off LVS check stops with an internal error (a `tool:` row). No
   LVS of the project's own stands in yet.
-- Coverage and mutants have not yet been judged on a passing bench.
+- The mutant run passes its bars (29 of 30 drawn over all modules, 19 of
+  20 in control logic) with two survivors that still need a better test:
+  the test enable of a lane's weight clock gate stuck at 1, and the line
+  timer ``since_q`` of the input unit without its reset. Coverage reaches
+  100% of lines and branches. Both run in CI, at commit 15a6ca5's bench.
+- The RTL is not yet declared frozen.
 - The DRC decks, power and IR drop of the full run were not yet read when
   this README was written.
 - The ECO revision at 161.9 MHz, its configuration and the RTL freeze are
