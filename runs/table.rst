@@ -48,3 +48,13 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0
      - 1,942,656
      - ``route_1.rst``
+   * - signoff-1
+     - ad01ff8
+     - full sign-off, ended by lack of memory in DRC
+     - slack 36 of 36 items passed
+     - n/a
+     - met
+     - n/a
+     - 0 in the four finished extra-rule decks
+     - n/a
+     - ``signoff_1.rst``
