@@ -674,7 +674,7 @@ package dde_model_pkg;
       model.offset[0][0] = o;
       model.offset[0][1] = -o;
       for (int k = 0; k < MAX_LANES; k++)
-        foreach (model.rows[0][0][0][c]) begin
+        for (int c = 0; c < COLUMNS; c++) begin
           model.interpolate(0, k, c, value, grad_x, grad_y);
           if (value != 2000 + 100 * k || grad_x != 0 || grad_y != 0) begin
             if (failures < 10)

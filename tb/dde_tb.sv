@@ -2,8 +2,271 @@
 
 `timescale 1ns/1ps
 
+package dde_check_pkg;
+  import dde_model_pkg::*;
+
+  // Crossing windows. A set is staged, a snapshot or status change reaches the register
+  // domain, within these times of its cause. They bound every uncertain outcome below.
+  localparam longint STAGE_WINDOW_PS = 640_000;
+  localparam longint SNAPSHOT_LAG_PS = 640_000;
+  localparam longint PENDING_LAG_PS = 160_000;
+  localparam real REG_PERIOD = 40.0;
+  localparam int MAX_CANDIDATES = 16;
+
+  localparam logic [31:0] STATUS_ERRORS = 32'h0000_BF00;
+
+  // Candidate outcomes and the readback checks that depend on crossing windows
+  class dde_checker;
+
+    dde_model candidates[$];
+    int candidate_serial;
+    int failures;
+    longint reg_reset_assert_ps;
+    longint reg_reset_release_ps;
+    bit expect_primed;
+    bit drift_count_known;
+    int last_drift_count;
+    longint last_drift_count_ps;
+
+    function new();
+      candidate_serial = 0;
+      failures = 0;
+      reg_reset_assert_ps = 0;
+      reg_reset_release_ps = 0;
+      expect_primed = 0;
+      drift_count_known = 0;
+      last_drift_count = 0;
+      last_drift_count_ps = 0;
+    endfunction
+
+    function void fail(string text);
+      failures++;
+      if (failures <= 30) $display("FAIL %0t: %s", $realtime, text);
+    endfunction
+
+    function void drop_duplicates();
+      dde_model kept[$];
+      foreach (candidates[i]) begin
+        bit duplicate;
+        duplicate = 0;
+        foreach (kept[j]) if (kept[j].same_state(candidates[i])) duplicate = 1;
+        if (!duplicate) kept.push_back(candidates[i]);
+      end
+      candidates = kept;
+      if (candidates.size() > MAX_CANDIDATES) fail("too many candidate outcomes");
+    endfunction
+
+    function string new_name(string base);
+      candidate_serial++;
+      return $sformatf("%s.%0d", base, candidate_serial);
+    endfunction
+
+    // An apply was acknowledged: the set is staged at once or only at the window end
+    function void fork_apply(settings_t set, bit load, longint ack_ps);
+      dde_model grown[$];
+      foreach (candidates[i]) begin
+        dde_model early;
+        early = candidates[i].copy(new_name(candidates[i].name));
+        early.add_event(set, load, ack_ps, ack_ps);
+        candidates[i].add_event(set, load, ack_ps + STAGE_WINDOW_PS, ack_ps);
+        grown.push_back(candidates[i]);
+        grown.push_back(early);
+      end
+      candidates = grown;
+      drop_duplicates();
+    endfunction
+
+    // A register reset may cut any transfer that has not yet been staged
+    function void fork_register_reset(longint reset_ps);
+      dde_model grown[$];
+      foreach (candidates[i]) begin
+        for (int count = 0; count < candidates[i].events.size(); count++) begin
+          dde_model cut;
+          cut = candidates[i].copy(new_name(candidates[i].name));
+          cut.keep_events(count, reset_ps);
+          grown.push_back(cut);
+        end
+        grown.push_back(candidates[i]);
+      end
+      candidates = grown;
+      drop_duplicates();
+    endfunction
+
+    function bit snapshot_matches(snapshot_t shot, int r, int x, int y);
+      if (r == 0) return shot.lx == x && shot.ly == y;
+      return shot.rx == x && shot.ry == y;
+    endfunction
+
+    // First history entry whose offsets the register domain may still hold at t_ps
+    function int history_start(dde_model model, longint t_ps);
+      int start;
+      longint limit_ps;
+      start = 0;
+      foreach (model.history[i])
+        if (model.history[i].slot && model.history[i].time_ps <= t_ps - SNAPSHOT_LAG_PS) start = i;
+
+      // a pixel reset soon after a slot may have cut that snapshot, so the one before stays
+      for (int i = start; i >= 0; i--) begin
+        bit cut;
+        cut = 0;
+        for (int j = i + 1; j < model.history.size(); j++)
+          if (!model.history[j].slot &&
+              model.history[j].time_ps <= model.history[i].time_ps + SNAPSHOT_LAG_PS)
+            cut = 1;
+        if (!cut || i == 0) begin
+          start = i;
+          break;
+        end
+      end
+      if (t_ps < reg_reset_release_ps + 2 * SNAPSHOT_LAG_PS) begin
+        limit_ps = reg_reset_assert_ps;
+        for (int i = start; i >= 0; i--)
+          if (i < model.history.size() && model.history[i].time_ps <= limit_ps) begin
+            start = i;
+            break;
+          end
+      end
+      return start;
+    endfunction
+
+    // Whether the register domain may still read zero after its own reset
+    function bit zero_allowed(dde_model model, longint t_ps);
+      foreach (model.history[i])
+        if (model.history[i].slot && model.history[i].time_ps >= reg_reset_assert_ps &&
+            model.history[i].time_ps <= t_ps - SNAPSHOT_LAG_PS)
+          return 0;
+      return 1;
+    endfunction
+
+    function bit zero_required(dde_model model, longint t_ps);
+      longint from_ps;
+      from_ps = reg_reset_assert_ps - SNAPSHOT_LAG_PS;
+      foreach (model.history[i])
+        if (model.history[i].time_ps >= from_ps && model.history[i].time_ps <= t_ps) return 0;
+      for (int i = 0; i < EVENTS; i++) begin
+        if (model.event_last[i] != NEVER && model.event_last[i] >= from_ps) return 0;
+        if (model.maybe_last[i] != NEVER && model.maybe_last[i] >= from_ps) return 0;
+      end
+      return 1;
+    endfunction
+
+    function bit drift_allowed(int r, logic [31:0] value, longint t_ps);
+      int x, y;
+      x = signed16(value[15:0]);
+      y = signed16(value[31:16]);
+      foreach (candidates[c]) begin
+        dde_model model;
+        model = candidates[c];
+        if (zero_required(model, t_ps)) begin
+          if (value == 0) return 1;
+          continue;
+        end
+        if (value == 0 && zero_allowed(model, t_ps)) return 1;
+        if (model.history.size() == 0 && value == 0) return 1;
+        for (int i = history_start(model, t_ps); i < model.history.size(); i++)
+          if (model.history[i].time_ps <= t_ps && snapshot_matches(model.history[i], r, x, y))
+            return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit drift_pair_allowed(logic [31:0] left, logic [31:0] right,
+                                              longint first_ps, longint last_ps);
+      foreach (candidates[c]) begin
+        dde_model model;
+        model = candidates[c];
+        if (left == 0 && right == 0 && zero_allowed(model, last_ps)) return 1;
+        if (model.history.size() == 0 && left == 0 && right == 0) return 1;
+        for (int i = history_start(model, first_ps); i < model.history.size(); i++)
+          if (model.history[i].time_ps <= last_ps &&
+              snapshot_matches(model.history[i], 0, signed16(left[15:0]), signed16(left[31:16])) &&
+              snapshot_matches(model.history[i], 1, signed16(right[15:0]), signed16(right[31:16])))
+            return 1;
+      end
+      return 0;
+    endfunction
+
+    function int slots_between(longint from_ps, longint to_ps);
+      int count;
+      count = 0;
+      if (candidates.size() == 0) return 0;
+      foreach (candidates[0].history[i])
+        if (candidates[0].history[i].slot && candidates[0].history[i].time_ps > from_ps &&
+            candidates[0].history[i].time_ps <= to_ps)
+          count++;
+      return count;
+    endfunction
+
+    function void check_drift_count(logic [31:0] value, longint t_ps);
+      int delta, most, least;
+      if (value[31:16] != 0) fail($sformatf("DRIFT_COUNT reserved bits %h", value));
+      if (drift_count_known && last_drift_count_ps > reg_reset_release_ps) begin
+        delta = int'((value[15:0] - last_drift_count[15:0]) & 16'hFFFF);
+        most = slots_between(last_drift_count_ps - SNAPSHOT_LAG_PS, t_ps);
+        least = slots_between(last_drift_count_ps, t_ps - SNAPSHOT_LAG_PS);
+        if (delta > most || delta < least)
+          fail($sformatf("DRIFT_COUNT moved by %0d, the model made %0d to %0d slots", delta,
+                         least, most));
+      end
+      drift_count_known = 1;
+      last_drift_count = value[15:0];
+      last_drift_count_ps = t_ps;
+    endfunction
+
+    function string drift_text(int r);
+      string text;
+      text = "";
+      if (candidates.size() == 0) return text;
+      for (int i = candidates[0].history.size() - 3; i < candidates[0].history.size(); i++)
+        if (i >= 0) begin
+          snapshot_t shot;
+          shot = candidates[0].history[i];
+          if (r == 0) text = {text, $sformatf(" %0d:(%0d,%0d)", shot.slot, shot.lx, shot.ly)};
+          else text = {text, $sformatf(" %0d:(%0d,%0d)", shot.slot, shot.rx, shot.ry)};
+        end
+      return text;
+    endfunction
+
+    function void check_status(logic [31:0] value, longint t_ps);
+      int status_bit[EVENTS];
+      bit apply_ok, load_ok;
+      status_bit = '{8, 9, 10, 11, 12, 13, 15};
+      if ((value & ~(STATUS_ERRORS | 32'h7)) != 0)
+        fail($sformatf("STATUS reserved bits set: %h", value));
+      if (candidates.size() == 0) return;
+      for (int i = 0; i < EVENTS; i++) begin
+        int expect_bit;
+        expect_bit = candidates[0].event_expect(i, t_ps, SNAPSHOT_LAG_PS);
+        if (expect_bit == 1 && !value[status_bit[i]])
+          fail($sformatf("STATUS bit %0d clear, expected set (STATUS %h)", status_bit[i], value));
+        if (expect_bit == 0 && value[status_bit[i]])
+          fail($sformatf("STATUS bit %0d set, expected clear (STATUS %h)", status_bit[i], value));
+      end
+      apply_ok = 0;
+      load_ok = 0;
+      foreach (candidates[c]) begin
+        dde_model model;
+        bit pending, loading;
+        model = candidates[c];
+        pending = model.apply_pending();
+        loading = model.load_pending();
+        if (value[0] == pending) apply_ok = 1;
+        if (value[0] && !pending && t_ps <= model.pending_clear_ps + PENDING_LAG_PS) apply_ok = 1;
+        if (value[1] == loading) load_ok = 1;
+        if (value[1] && !loading && t_ps <= model.load_clear_ps + PENDING_LAG_PS) load_ok = 1;
+      end
+      if (!apply_ok) fail($sformatf("STATUS.APPLY_PENDING is %0d (STATUS %h)", value[0], value));
+      if (!load_ok) fail($sformatf("STATUS.LOAD_PENDING is %0d (STATUS %h)", value[1], value));
+      if (expect_primed && !value[2]) fail($sformatf("STATUS.PRIMED clear (STATUS %h)", value));
+    endfunction
+
+  endclass
+
+endpackage
+
 module dde_tb;
   import dde_model_pkg::*;
+  import dde_check_pkg::*;
 
   localparam int LANES = 8;
   localparam int PIXEL_BITS = 12 * LANES;
@@ -21,15 +284,6 @@ module dde_tb;
   localparam logic [7:0] ADDR_DRIFT_L = 8'h10;
   localparam logic [7:0] ADDR_DRIFT_R = 8'h11;
   localparam logic [7:0] ADDR_DRIFT_COUNT = 8'h12;
-  localparam logic [31:0] STATUS_ERRORS = 32'h0000_BF00;
-
-  // Crossing windows. A set is staged, a snapshot or status change reaches the register
-  // domain, within these times of its cause. They bound every uncertain outcome below.
-  localparam longint STAGE_WINDOW_PS = 640_000;
-  localparam longint SNAPSHOT_LAG_PS = 640_000;
-  localparam longint PENDING_LAG_PS = 160_000;
-  localparam real REG_PERIOD = 40.0;
-  localparam int MAX_CANDIDATES = 16;
 
   // ports
   logic clk_pix;
@@ -91,13 +345,11 @@ module dde_tb;
   string test_name;
   int seed;
   real pix_period;
-  int failures;
-  int notes;
+  dde_checker board = new();
   longint watchdog_ns;
 
   function automatic void fail(string text);
-    failures++;
-    if (failures <= 30) $display("FAIL %0t: %s", $realtime, text);
+    board.fail(text);
   endfunction
 
   function automatic longint now_ps();
@@ -179,74 +431,21 @@ module dde_tb;
 
   // Candidate models
 
-  dde_model candidates[$];
-  int candidate_serial;
   bit checking;
   int output_count;
-  int expected_count;
   int latency_min;
   int latency_max;
   int edge_latency[4];
   int primed_beats;
 
   initial begin
-    candidate_serial = 0;
     checking = 0;
     output_count = 0;
-    expected_count = 0;
     latency_min = 1000;
     latency_max = -1;
     primed_beats = 0;
     foreach (edge_latency[i]) edge_latency[i] = -1;
   end
-
-  function automatic void drop_duplicates();
-    dde_model kept[$];
-    foreach (candidates[i]) begin
-      bit duplicate;
-      duplicate = 0;
-      foreach (kept[j]) if (kept[j].same_state(candidates[i])) duplicate = 1;
-      if (!duplicate) kept.push_back(candidates[i]);
-    end
-    candidates = kept;
-    if (candidates.size() > MAX_CANDIDATES) fail("too many candidate outcomes");
-  endfunction
-
-  function automatic string new_name(string base);
-    candidate_serial++;
-    return $sformatf("%s.%0d", base, candidate_serial);
-  endfunction
-
-  // An apply was acknowledged: the set is staged at once or only at the window end
-  function automatic void fork_apply(settings_t set, bit load, longint ack_ps);
-    dde_model grown[$];
-    foreach (candidates[i]) begin
-      dde_model early;
-      early = candidates[i].copy(new_name(candidates[i].name));
-      early.add_event(set, load, ack_ps, ack_ps);
-      candidates[i].add_event(set, load, ack_ps + STAGE_WINDOW_PS, ack_ps);
-      grown.push_back(candidates[i]);
-      grown.push_back(early);
-    end
-    candidates = grown;
-    drop_duplicates();
-  endfunction
-
-  // A register reset may cut any transfer that has not yet been staged
-  function automatic void fork_register_reset(longint reset_ps);
-    dde_model grown[$];
-    foreach (candidates[i]) begin
-      for (int count = 0; count < candidates[i].events.size(); count++) begin
-        dde_model cut;
-        cut = candidates[i].copy(new_name(candidates[i].name));
-        cut.keep_events(count, reset_ps);
-        grown.push_back(cut);
-      end
-      grown.push_back(candidates[i]);
-    end
-    candidates = grown;
-    drop_duplicates();
-  endfunction
 
   function automatic string lane_text(logic [DIFF_BITS-1:0] data, int k);
     return $sformatf("e %0d flag %0d", $signed(data[14*k +: 13]), data[14*k+13]);
@@ -280,7 +479,7 @@ module dde_tb;
       for (int k = 0; k < LANES; k++)
         if (data[14*k +: 14] !== item.data[14*k +: 14])
           fail($sformatf("mismatch line %0d column %0d lane %0d (%s of %0d): expected %s, got %s",
-                         item.line, item.column, k, model.name, candidates.size(),
+                         item.line, item.column, k, model.name, board.candidates.size(),
                          lane_text(item.data, k), lane_text(data, k)));
     end
   endfunction
@@ -302,11 +501,11 @@ module dde_tb;
     settling = rst_history[2] && !rst_history[1];
     valid = (diff_valid === 1'b1);
     data = diff_data;
-    foreach (candidates[i])
-      candidates[i].step(pix_edge, pix_edge_ps, in_reset_now, cap_lv, cap_ls, cap_rv, cap_rs,
+    foreach (board.candidates[i])
+      board.candidates[i].step(pix_edge, pix_edge_ps, in_reset_now, cap_lv, cap_ls, cap_rv, cap_rs,
                          cap_tv, cap_ts, cap_ld, cap_rd, cap_td);
-    if (candidates.size() > 0 && !in_reset_now && candidates[0].primed && cap_lv && cap_tv &&
-        !candidates[0].ignoring)
+    if (board.candidates.size() > 0 && !in_reset_now && board.candidates[0].primed && cap_lv && cap_tv &&
+        !board.candidates[0].ignoring)
       primed_beats++;
 
     if (checking && !settling) begin
@@ -316,11 +515,11 @@ module dde_tb;
       if (in_reset_now && diff_valid !== 1'b0) fail("diff_valid high in pixel reset");
       if (valid) begin
         output_count++;
-        if (candidates.size() > 0 && candidates[0].expected.size() > 0) begin
+        if (board.candidates.size() > 0 && board.candidates[0].expected.size() > 0) begin
           int latency;
           int column;
-          latency = int'(pix_edge - candidates[0].expected[0].capture);
-          column = candidates[0].expected[0].column;
+          latency = int'(pix_edge - board.candidates[0].expected[0].capture);
+          column = board.candidates[0].expected[0].column;
           if (latency < latency_min) latency_min = latency;
           if (latency > latency_max) latency_max = latency;
           if (column == 0) edge_latency[0] = latency;
@@ -329,17 +528,17 @@ module dde_tb;
           if (column == 255) edge_latency[3] = latency;
         end
       end
-      foreach (candidates[i])
-        if (candidate_agrees(candidates[i], valid, data)) kept.push_back(candidates[i]);
-      if (kept.size() == 0 && candidates.size() > 0) begin
+      foreach (board.candidates[i])
+        if (candidate_agrees(board.candidates[i], valid, data)) kept.push_back(board.candidates[i]);
+      if (kept.size() == 0 && board.candidates.size() > 0) begin
         // report against the first outcome and go on with it alone
-        candidate_report(candidates[0], valid, data);
-        kept.push_back(candidates[0]);
+        candidate_report(board.candidates[0], valid, data);
+        kept.push_back(board.candidates[0]);
       end
-      candidates = kept;
+      board.candidates = kept;
     end
-    foreach (candidates[i]) candidate_advance(candidates[i]);
-    drop_duplicates();
+    foreach (board.candidates[i]) candidate_advance(board.candidates[i]);
+    board.drop_duplicates();
   end
 
   // Register port
@@ -349,14 +548,8 @@ module dde_tb;
   logic [31:0] shadow_init_l;
   logic [31:0] shadow_init_r;
   logic [31:0] shadow_seam;
-  longint reg_reset_assert_ps;
-  longint reg_reset_release_ps;
   bit reg_resetting;
   int ack_wait_max;
-  bit expect_primed;
-  int last_drift_count;
-  longint last_drift_count_ps;
-  bit drift_count_known;
 
   function automatic void shadow_reset();
     shadow_thresh = 32'h0100_0100;
@@ -376,60 +569,130 @@ module dde_tb;
     reg_write = 0;
     reg_addr = 0;
     reg_wdata = 0;
-    reg_reset_assert_ps = 0;
-    reg_reset_release_ps = 0;
     reg_resetting = 1;
     ack_wait_max = 0;
-    expect_primed = 0;
-    drift_count_known = 0;
-    last_drift_count = 0;
-    last_drift_count_ps = 0;
     shadow_reset();
+  end
+
+  // Register driver. Tests post their accesses to one process that drives the port,
+  // because inlining the handshake at every call made the compiled bench too large.
+  typedef struct packed {
+    logic        write;
+    logic [7:0]  addr;
+    logic [31:0] wdata;
+    logic        start_now;
+    logic        is_apply;
+    logic        load;
+  } reg_request_t;
+
+  reg_request_t reg_requests[$];
+  int reg_posted;
+  int reg_served;
+  event reg_request_event;
+  event reg_served_event;
+  int apply_acks;
+  event apply_ack_event;
+  longint last_apply_ack_ps;
+  logic [31:0] reg_results[int];
+  longint reg_ack_times[int];
+
+  initial begin
+    reg_posted = 0;
+    reg_served = 0;
+    apply_acks = 0;
+    last_apply_ack_ps = 0;
   end
 
   // One four-phase access; start_now raises the request without waiting for a clock edge
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output longint ack_ps,
-                            input bit start_now = 0);
+                            input bit start_now = 0, input bit is_apply = 0,
+                            input bit load = 0);
+    reg_request_t request;
+    int ticket;
+    request.write = write;
+    request.addr = addr;
+    request.wdata = wdata;
+    request.start_now = start_now;
+    request.is_apply = is_apply;
+    request.load = load;
+    reg_posted++;
+    ticket = reg_posted;
+    reg_requests.push_back(request);
+    ->reg_request_event;
+    while (reg_served < ticket) @(reg_served_event);
+    rdata = reg_results[ticket];
+    ack_ps = reg_ack_times[ticket];
+    reg_results.delete(ticket);
+    reg_ack_times.delete(ticket);
+  endtask
+
+  initial begin : register_driver
+    reg_request_t request;
     int waited;
     longint reset_seen;
-    if (!start_now) @(negedge clk_reg);
-    reset_seen = reg_reset_assert_ps;
-    reg_write = write;
-    reg_addr = addr;
-    reg_wdata = wdata;
-    reg_req = 1;
-    waited = 0;
-    do begin
-      @(negedge clk_reg);
-      waited++;
+    longint ack_ps;
+    logic [31:0] rdata;
+    forever begin
+      while (reg_requests.size() == 0) @(reg_request_event);
+      request = reg_requests.pop_front();
+      if (!request.start_now) @(negedge clk_reg);
+      reset_seen = board.reg_reset_assert_ps;
+      reg_write = request.write;
+      reg_addr = request.addr;
+      reg_wdata = request.wdata;
+      reg_req = 1;
+      waited = 0;
+      rdata = 'x;
+      ack_ps = now_ps();
+      do begin
+        @(negedge clk_reg);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited <= 200);
       if (waited > 200) begin
-        fail($sformatf("no reg_ack for address %h", addr));
-        reg_req = 0;
-        rdata = 'x;
-        ack_ps = now_ps();
-        return;
+        fail($sformatf("no reg_ack for address %h", request.addr));
+      end else begin
+        ack_ps = reg_edge_ps;
+        rdata = reg_rdata;
+
+        if (request.write)
+          case (request.addr)
+            ADDR_THRESH: shadow_thresh = request.wdata & write_mask(request.addr);
+            ADDR_GAIN: shadow_gain = request.wdata & write_mask(request.addr);
+            ADDR_INIT_L: shadow_init_l = request.wdata;
+            ADDR_INIT_R: shadow_init_r = request.wdata;
+            ADDR_SEAM_MASK: shadow_seam = request.wdata & write_mask(request.addr);
+            default: ;
+          endcase
+
+        // hand an apply to the models on the acknowledging edge itself
+        if (request.is_apply) begin
+          board.fork_apply(shadow_set(), request.load, ack_ps);
+          last_apply_ack_ps = ack_ps;
+          apply_acks++;
+          ->apply_ack_event;
+        end
+        if (reset_seen == board.reg_reset_assert_ps && !reg_resetting &&
+            board.reg_reset_release_ps + 4 * longint'(REG_PERIOD * 1000.0) < ack_ps) begin
+          if (waited > ack_wait_max) ack_wait_max = waited;
+          if (waited > 2)
+            fail($sformatf("reg_ack took %0d cycles at address %h", waited, request.addr));
+        end
       end
-    end while (reg_ack !== 1'b1);
-    ack_ps = reg_edge_ps;
-    rdata = reg_rdata;
-    if (reset_seen == reg_reset_assert_ps && !reg_resetting &&
-        reg_reset_release_ps + 4 * longint'(REG_PERIOD * 1000.0) < ack_ps) begin
-      if (waited > ack_wait_max) ack_wait_max = waited;
-      if (waited > 2) fail($sformatf("reg_ack took %0d cycles at address %h", waited, addr));
+      reg_req = 0;
+      waited = 0;
+      do begin
+        @(negedge clk_reg);
+        waited++;
+      end while (reg_ack !== 1'b0 && waited <= 200);
+      if (waited > 200) fail("reg_ack stays high");
+      else if (reg_rdata !== 32'h0) fail($sformatf("reg_rdata %h after reg_ack fell", reg_rdata));
+      reg_results[reg_served + 1] = rdata;
+      reg_ack_times[reg_served + 1] = ack_ps;
+      reg_served++;
+      ->reg_served_event;
     end
-    reg_req = 0;
-    waited = 0;
-    do begin
-      @(negedge clk_reg);
-      waited++;
-      if (waited > 200) begin
-        fail("reg_ack stays high");
-        return;
-      end
-    end while (reg_ack !== 1'b0);
-    if (reg_rdata !== 32'h0) fail($sformatf("reg_rdata %h after reg_ack fell", reg_rdata));
-  endtask
+  end
 
   function automatic logic [31:0] write_mask(logic [7:0] addr);
     case (addr)
@@ -446,14 +709,6 @@ module dde_tb;
                                 output longint ack_ps);
     logic [31:0] unused;
     reg_access(1, addr, value, unused, ack_ps);
-    case (addr)
-      ADDR_THRESH: shadow_thresh = value & write_mask(addr);
-      ADDR_GAIN: shadow_gain = value & write_mask(addr);
-      ADDR_INIT_L: shadow_init_l = value;
-      ADDR_INIT_R: shadow_init_r = value;
-      ADDR_SEAM_MASK: shadow_seam = value & write_mask(addr);
-      default: ;
-    endcase
   endtask
 
   task automatic reg_store(input logic [7:0] addr, input logic [31:0] value);
@@ -470,10 +725,7 @@ module dde_tb;
   // Write CTRL with APPLY and hand the set to the models
   task automatic apply_settings(input bit load, output longint ack_ps);
     logic [31:0] unused;
-    settings_t set;
-    set = shadow_set();
-    reg_access(1, ADDR_CTRL, {30'h0, load, 1'b1}, unused, ack_ps);
-    fork_apply(set, load, ack_ps);
+    reg_access(1, ADDR_CTRL, {30'h0, load, 1'b1}, unused, ack_ps, 0, 1, load);
   endtask
 
   task automatic apply(input bit load = 0);
@@ -518,203 +770,35 @@ module dde_tb;
 
   // Drift readback checks
 
-  function automatic bit snapshot_matches(snapshot_t shot, int r, int x, int y);
-    if (r == 0) return shot.lx == x && shot.ly == y;
-    return shot.rx == x && shot.ry == y;
-  endfunction
-
-  // First history entry whose offsets the register domain may still hold at t_ps
-  function automatic int history_start(dde_model model, longint t_ps);
-    int start;
-    longint limit_ps;
-    start = 0;
-    foreach (model.history[i])
-      if (model.history[i].slot && model.history[i].time_ps <= t_ps - SNAPSHOT_LAG_PS) start = i;
-
-    // a pixel reset soon after a slot may have cut that snapshot, so the one before stays
-    for (int i = start; i >= 0; i--) begin
-      bit cut;
-      cut = 0;
-      for (int j = i + 1; j < model.history.size(); j++)
-        if (!model.history[j].slot &&
-            model.history[j].time_ps <= model.history[i].time_ps + SNAPSHOT_LAG_PS)
-          cut = 1;
-      if (!cut || i == 0) begin
-        start = i;
-        break;
-      end
-    end
-    if (t_ps < reg_reset_release_ps + 2 * SNAPSHOT_LAG_PS) begin
-      limit_ps = reg_reset_assert_ps;
-      for (int i = start; i >= 0; i--)
-        if (i < model.history.size() && model.history[i].time_ps <= limit_ps) begin
-          start = i;
-          break;
-        end
-    end
-    return start;
-  endfunction
-
-  // Whether the register domain may still read zero after its own reset
-  function automatic bit zero_allowed(dde_model model, longint t_ps);
-    foreach (model.history[i])
-      if (model.history[i].slot && model.history[i].time_ps >= reg_reset_assert_ps &&
-          model.history[i].time_ps <= t_ps - SNAPSHOT_LAG_PS)
-        return 0;
-    return 1;
-  endfunction
-
-  function automatic bit zero_required(dde_model model, longint t_ps);
-    longint from_ps;
-    from_ps = reg_reset_assert_ps - SNAPSHOT_LAG_PS;
-    foreach (model.history[i])
-      if (model.history[i].time_ps >= from_ps && model.history[i].time_ps <= t_ps) return 0;
-    for (int i = 0; i < EVENTS; i++) begin
-      if (model.event_last[i] != NEVER && model.event_last[i] >= from_ps) return 0;
-      if (model.maybe_last[i] != NEVER && model.maybe_last[i] >= from_ps) return 0;
-    end
-    return 1;
-  endfunction
-
-  function automatic bit drift_allowed(int r, logic [31:0] value, longint t_ps);
-    int x, y;
-    x = signed16(value[15:0]);
-    y = signed16(value[31:16]);
-    foreach (candidates[c]) begin
-      dde_model model;
-      model = candidates[c];
-      if (zero_required(model, t_ps)) begin
-        if (value == 0) return 1;
-        continue;
-      end
-      if (value == 0 && zero_allowed(model, t_ps)) return 1;
-      if (model.history.size() == 0 && value == 0) return 1;
-      for (int i = history_start(model, t_ps); i < model.history.size(); i++)
-        if (model.history[i].time_ps <= t_ps && snapshot_matches(model.history[i], r, x, y))
-          return 1;
-    end
-    return 0;
-  endfunction
-
-  function automatic bit drift_pair_allowed(logic [31:0] left, logic [31:0] right,
-                                            longint first_ps, longint last_ps);
-    foreach (candidates[c]) begin
-      dde_model model;
-      model = candidates[c];
-      if (left == 0 && right == 0 && zero_allowed(model, last_ps)) return 1;
-      if (model.history.size() == 0 && left == 0 && right == 0) return 1;
-      for (int i = history_start(model, first_ps); i < model.history.size(); i++)
-        if (model.history[i].time_ps <= last_ps &&
-            snapshot_matches(model.history[i], 0, signed16(left[15:0]), signed16(left[31:16])) &&
-            snapshot_matches(model.history[i], 1, signed16(right[15:0]), signed16(right[31:16])))
-          return 1;
-    end
-    return 0;
-  endfunction
-
-  function automatic int slots_between(longint from_ps, longint to_ps);
-    int count;
-    count = 0;
-    if (candidates.size() == 0) return 0;
-    foreach (candidates[0].history[i])
-      if (candidates[0].history[i].slot && candidates[0].history[i].time_ps > from_ps &&
-          candidates[0].history[i].time_ps <= to_ps)
-        count++;
-    return count;
-  endfunction
-
-  function automatic void check_drift_count(logic [31:0] value, longint t_ps);
-    int delta, most, least;
-    if (value[31:16] != 0) fail($sformatf("DRIFT_COUNT reserved bits %h", value));
-    if (drift_count_known && last_drift_count_ps > reg_reset_release_ps) begin
-      delta = int'((value[15:0] - last_drift_count[15:0]) & 16'hFFFF);
-      most = slots_between(last_drift_count_ps - SNAPSHOT_LAG_PS, t_ps);
-      least = slots_between(last_drift_count_ps, t_ps - SNAPSHOT_LAG_PS);
-      if (delta > most || delta < least)
-        fail($sformatf("DRIFT_COUNT moved by %0d, the model made %0d to %0d slots", delta,
-                       least, most));
-    end
-    drift_count_known = 1;
-    last_drift_count = value[15:0];
-    last_drift_count_ps = t_ps;
-  endfunction
-
   // Read both drift registers between two reads of the count
   task automatic read_drift(output logic [31:0] left, output logic [31:0] right);
     logic [31:0] count_before, count_after;
     longint first_ps, left_ps, right_ps, last_ps;
     for (int attempt = 0; attempt < 4; attempt++) begin
       reg_read(ADDR_DRIFT_COUNT, count_before, first_ps);
-      check_drift_count(count_before, first_ps);
+      board.check_drift_count(count_before, first_ps);
       reg_read(ADDR_DRIFT_L, left, left_ps);
       reg_read(ADDR_DRIFT_R, right, right_ps);
       reg_read(ADDR_DRIFT_COUNT, count_after, last_ps);
-      check_drift_count(count_after, last_ps);
-      if (!drift_allowed(0, left, left_ps))
-        fail($sformatf("DRIFT_L %h is no snapshot of the model (%s)", left, drift_text(0)));
-      if (!drift_allowed(1, right, right_ps))
-        fail($sformatf("DRIFT_R %h is no snapshot of the model (%s)", right, drift_text(1)));
+      board.check_drift_count(count_after, last_ps);
+      if (!board.drift_allowed(0, left, left_ps))
+        fail($sformatf("DRIFT_L %h is no snapshot of the model (%s)", left, board.drift_text(0)));
+      if (!board.drift_allowed(1, right, right_ps))
+        fail($sformatf("DRIFT_R %h is no snapshot of the model (%s)", right, board.drift_text(1)));
       if (count_before == count_after) begin
-        if (!drift_pair_allowed(left, right, first_ps, last_ps))
+        if (!board.drift_pair_allowed(left, right, first_ps, last_ps))
           fail($sformatf("DRIFT_L %h and DRIFT_R %h come from different snapshots", left, right));
         return;
       end
     end
   endtask
 
-  function automatic string drift_text(int r);
-    string text;
-    text = "";
-    if (candidates.size() == 0) return text;
-    for (int i = candidates[0].history.size() - 3; i < candidates[0].history.size(); i++)
-      if (i >= 0) begin
-        snapshot_t shot;
-        shot = candidates[0].history[i];
-        if (r == 0) text = {text, $sformatf(" %0d:(%0d,%0d)", shot.slot, shot.lx, shot.ly)};
-        else text = {text, $sformatf(" %0d:(%0d,%0d)", shot.slot, shot.rx, shot.ry)};
-      end
-    return text;
-  endfunction
-
   // STATUS checks
-
-  function automatic void check_status(logic [31:0] value, longint t_ps);
-    int status_bit[EVENTS];
-    bit apply_ok, load_ok;
-    status_bit = '{8, 9, 10, 11, 12, 13, 15};
-    if ((value & ~(STATUS_ERRORS | 32'h7)) != 0)
-      fail($sformatf("STATUS reserved bits set: %h", value));
-    if (candidates.size() == 0) return;
-    for (int i = 0; i < EVENTS; i++) begin
-      int expect_bit;
-      expect_bit = candidates[0].event_expect(i, t_ps, SNAPSHOT_LAG_PS);
-      if (expect_bit == 1 && !value[status_bit[i]])
-        fail($sformatf("STATUS bit %0d clear, expected set (STATUS %h)", status_bit[i], value));
-      if (expect_bit == 0 && value[status_bit[i]])
-        fail($sformatf("STATUS bit %0d set, expected clear (STATUS %h)", status_bit[i], value));
-    end
-    apply_ok = 0;
-    load_ok = 0;
-    foreach (candidates[c]) begin
-      dde_model model;
-      bit pending, loading;
-      model = candidates[c];
-      pending = model.apply_pending();
-      loading = model.load_pending();
-      if (value[0] == pending) apply_ok = 1;
-      if (value[0] && !pending && t_ps <= model.pending_clear_ps + PENDING_LAG_PS) apply_ok = 1;
-      if (value[1] == loading) load_ok = 1;
-      if (value[1] && !loading && t_ps <= model.load_clear_ps + PENDING_LAG_PS) load_ok = 1;
-    end
-    if (!apply_ok) fail($sformatf("STATUS.APPLY_PENDING is %0d (STATUS %h)", value[0], value));
-    if (!load_ok) fail($sformatf("STATUS.LOAD_PENDING is %0d (STATUS %h)", value[1], value));
-    if (expect_primed && !value[2]) fail($sformatf("STATUS.PRIMED clear (STATUS %h)", value));
-  endfunction
 
   task automatic read_status(output logic [31:0] value);
     longint ack_ps;
     reg_read(ADDR_STATUS, value, ack_ps);
-    check_status(value, ack_ps);
+    board.check_status(value, ack_ps);
   endtask
 
   task automatic check_status_now();
@@ -729,7 +813,7 @@ module dde_tb;
     logic [31:0] unused;
     reg_access(1, ADDR_STATUS, bits, unused, ack_ps);
     event_bits = {bits[15], bits[13:8]};
-    foreach (candidates[c]) candidates[c].clear_events(event_bits, ack_ps);
+    foreach (board.candidates[c]) board.candidates[c].clear_events(event_bits, ack_ps);
   endtask
 
   // Expected read value of a register that has a fixed answer
@@ -741,7 +825,7 @@ module dde_tb;
       ADDR_ID: expect_value = 32'hDDE0_0000 | LANES;
       ADDR_CTRL: expect_value = 0;
       ADDR_STATUS: begin
-        check_status(value, ack_ps);
+        board.check_status(value, ack_ps);
         return;
       end
       ADDR_THRESH: expect_value = shadow_thresh;
@@ -750,12 +834,12 @@ module dde_tb;
       ADDR_INIT_R: expect_value = shadow_init_r;
       ADDR_SEAM_MASK: expect_value = shadow_seam;
       ADDR_DRIFT_L, ADDR_DRIFT_R: begin
-        if (!drift_allowed(addr == ADDR_DRIFT_R, value, ack_ps))
+        if (!board.drift_allowed(addr == ADDR_DRIFT_R, value, ack_ps))
           fail($sformatf("register %h reads %h, no snapshot of the model", addr, value));
         return;
       end
       ADDR_DRIFT_COUNT: begin
-        check_drift_count(value, ack_ps);
+        board.check_drift_count(value, ack_ps);
         return;
       end
       default: expect_value = 0;
@@ -774,19 +858,19 @@ module dde_tb;
   endtask
 
   task automatic register_reset_assert();
-    reg_reset_assert_ps = now_ps();
+    board.reg_reset_assert_ps = now_ps();
     reg_resetting = 1;
     rst_reg_n = 0;
-    fork_register_reset(now_ps());
+    board.fork_register_reset(now_ps());
   endtask
 
   task automatic register_reset_release();
     rst_reg_n = 1;
     reg_resetting = 0;
-    reg_reset_release_ps = now_ps();
+    board.reg_reset_release_ps = now_ps();
     shadow_reset();
-    drift_count_known = 0;
-    foreach (candidates[c]) candidates[c].clear_events(7'h7F, now_ps());
+    board.drift_count_known = 0;
+    foreach (board.candidates[c]) board.candidates[c].clear_events(7'h7F, now_ps());
   endtask
 
   task automatic register_reset(input int cycles);
@@ -961,68 +1045,100 @@ module dde_tb;
   endfunction
 
   task automatic idle_cycles(input int cycles);
-    repeat (cycles) begin
-      @(negedge clk_pix);
-      drive_idle();
-    end
+    line_t cfg;
+    cfg = normal_line(0);
+    cfg.beats = 0;
+    cfg.blank = cycles;
+    send_line(cfg);
   endtask
 
+  // Stream driver, one process for the same reason
+  line_t line_requests[$];
+  int lines_posted;
+  int lines_sent;
+  event line_request_event;
+  event line_sent_event;
+
+  initial begin
+    lines_posted = 0;
+    lines_sent = 0;
+  end
+
   task automatic send_line(input line_t cfg);
+    int ticket;
+    lines_posted++;
+    ticket = lines_posted;
+    line_requests.push_back(cfg);
+    ->line_request_event;
+    while (lines_sent < ticket) @(line_sent_event);
+  endtask
+
+  initial begin : stream_driver
+    line_t cfg;
     int beat;
     int gap_left;
-    build_line(ref_line);
-    beat = 0;
-    gap_left = cfg.gap_length;
-    drv_position = 0;
-    while (beat < cfg.beats) begin
-      @(negedge clk_pix);
-      drive_idle();
-      drv_position++;
-      if (beat == cfg.gap_at && gap_left > 0) begin
-        gap_left--;
-        continue;
+    forever begin
+      while (line_requests.size() == 0) @(line_request_event);
+      cfg = line_requests.pop_front();
+      if (cfg.beats > 0) build_line(ref_line);
+      beat = 0;
+      gap_left = cfg.gap_length;
+      if (cfg.beats > 0) drv_position = 0;
+      while (beat < cfg.beats) begin
+        @(negedge clk_pix);
+        drive_idle();
+        drv_position++;
+        if (beat == cfg.gap_at && gap_left > 0) begin
+          gap_left--;
+          continue;
+        end
+        if (cfg.refs_on) begin
+          ref_l_valid = 1;
+          ref_l_sol = (beat == 0);
+          ref_r_valid = (beat != cfg.right_drop_at);
+          ref_r_sol = (beat == 0) || (beat == cfg.right_sol_at);
+        end
+        if (beat < 256) begin
+          for (int k = 0; k < LANES; k++) begin
+            ref_l_data[12*k +: 12] = line_left[k][beat];
+            ref_r_data[12*k +: 12] = line_right[k][beat];
+            test_data[12*k +: 12] = line_test[k][beat];
+          end
+        end
+        if (cfg.test_on) begin
+          test_valid = 1;
+          test_sol = (beat == 0) || (beat == cfg.test_sol_at);
+        end
+        if (beat == 255) begin
+          last_beat_ps = now_ps() + longint'(pix_period * 500.0);
+          slot_ps = last_beat_ps + longint'(pix_period * 1000.0 * SLOT_DELAY);
+        end
+        beat++;
       end
-      if (cfg.refs_on) begin
-        ref_l_valid = 1;
-        ref_l_sol = (beat == 0);
-        ref_r_valid = (beat != cfg.right_drop_at);
-        ref_r_sol = (beat == 0) || (beat == cfg.right_sol_at);
-      end
-      if (beat < 256) begin
-        for (int k = 0; k < LANES; k++) begin
-          ref_l_data[12*k +: 12] = line_left[k][beat];
-          ref_r_data[12*k +: 12] = line_right[k][beat];
-          test_data[12*k +: 12] = line_test[k][beat];
+      for (int i = 0; i < cfg.blank; i++) begin
+        @(negedge clk_pix);
+        drive_idle();
+        drv_position++;
+        if (cfg.test_blank_at >= 0 && i >= cfg.test_blank_at &&
+            i < cfg.test_blank_at + cfg.test_blank_length) begin
+          test_valid = 1;
+          test_sol = (i == cfg.test_blank_at);
         end
       end
-      if (cfg.test_on) begin
-        test_valid = 1;
-        test_sol = (beat == 0) || (beat == cfg.test_sol_at);
+      if (cfg.beats > 0) begin
+        ref_line++;
+        drv_position = 0;
       end
-      if (beat == 255) begin
-        last_beat_ps = now_ps() + longint'(pix_period * 500.0);
-        slot_ps = last_beat_ps + longint'(pix_period * 1000.0 * SLOT_DELAY);
-      end
-      beat++;
+      lines_sent++;
+      ->line_sent_event;
     end
-    for (int i = 0; i < cfg.blank; i++) begin
-      @(negedge clk_pix);
-      drive_idle();
-      drv_position++;
-      if (cfg.test_blank_at >= 0 && i >= cfg.test_blank_at &&
-          i < cfg.test_blank_at + cfg.test_blank_length) begin
-        test_valid = 1;
-        test_sol = (i == cfg.test_blank_at);
-      end
-    end
-    ref_line++;
-  endtask
+  end
 
   task automatic send_lines(input int count, input bit test_on = 1);
     repeat (count) send_line(normal_line(test_on));
   endtask
 
-  // Wait until the stream is at the given cycle of the line after `lines` more starts
+  // Wait until the stream reaches the given cycle of the given line
   task automatic wait_position(input int line_index, input int position);
     while (ref_line < line_index || (ref_line == line_index && drv_position < position))
       @(negedge clk_pix);
@@ -1032,14 +1148,18 @@ module dde_tb;
     while (now_ps() < target_ps) @(negedge clk_reg);
   endtask
 
+  task automatic wait_pixel_ps(input longint target_ps);
+    while (now_ps() < target_ps) @(negedge clk_pix);
+  endtask
+
   // Start and end of a run
 
   task automatic start_models();
     dde_model first;
-    candidates.delete();
+    board.candidates.delete();
     first = new(LANES, "model");
     first.verbose = $test$plusargs("verbose");
-    candidates.push_back(first);
+    board.candidates.push_back(first);
   endtask
 
   // Hold both resets, release the pixel side first so that STATUS starts at zero
@@ -1068,29 +1188,29 @@ module dde_tb;
     rst_pix_n = 1;
     repeat (4) @(negedge clk_reg);
     rst_reg_n = 1;
-    reg_reset_release_ps = now_ps();
-    reg_reset_assert_ps = 0;
+    board.reg_reset_release_ps = now_ps();
+    board.reg_reset_assert_ps = 0;
     reg_resetting = 0;
-    candidates[0].clear_events(7'h7F, now_ps());
+    board.candidates[0].clear_events(7'h7F, now_ps());
     checking = 1;
     idle_cycles(8);
   endtask
 
   task automatic drain();
     idle_cycles(64);
-    foreach (candidates[c])
-      if (candidates[c].expected.size() != 0)
-        fail($sformatf("%0d outputs still expected at the end", candidates[c].expected.size()));
+    foreach (board.candidates[c])
+      if (board.candidates[c].expected.size() != 0)
+        fail($sformatf("%0d outputs still expected at the end", board.candidates[c].expected.size()));
   endtask
 
   task automatic finish_run();
     $display("run %s: %0d outputs checked, %0d failures, %0d outcomes left", test_name,
-             output_count, failures, candidates.size());
-    if (failures == 0) begin
+             output_count, board.failures, board.candidates.size());
+    if (board.failures == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
-      $error("%0d failures", failures);
+      $error("%0d failures", board.failures);
     end
     $finish;
   endtask
@@ -1104,8 +1224,7 @@ module dde_tb;
   `include "dde_tb_tests.svh"
 
   initial begin
-    failures = 0;
-    notes = 0;
+    board.failures = 0;
     rng_state = 64'h9E37_79B9_7F4A_7C15;
     rst_pix_n = 0;
     rst_reg_n = 0;
@@ -1118,7 +1237,7 @@ module dde_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rng_state = rng_state ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     void'(rng32());
-    watchdog_ns = 3_000_000;
+    watchdog_ns = 1_000_000;
     if (self_test() != 0) fail("reference model self-test");
     run_test(test_name);
     finish_run();

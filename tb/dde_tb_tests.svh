@@ -113,7 +113,7 @@
       end
     join
     drain();
-    expect_primed = 1;
+    board.expect_primed = 1;
     expect_errors_clean();
     require(primed_beats > 64 * 256, "fewer than 64 primed lines");
     require(latency_max >= 0, "no output seen");
@@ -186,6 +186,7 @@
     logic [31:0] value, patterns[5];
     logic [7:0] rw_addr[5];
     longint ack_ps;
+    int base;
     rw_addr = '{ADDR_THRESH, ADDR_GAIN, ADDR_INIT_L, ADDR_INIT_R, ADDR_SEAM_MASK};
 
     $display("regs: reset values and unmapped addresses");
@@ -280,12 +281,13 @@
     scene_shift(1, -0.5, 0.6, 0.0, 0.0);
     reg_store(ADDR_GAIN, gain_word(200, 5, 200, 5));
     apply(0);
+    base = ref_line;
     fork
-      send_lines(8, 1);
+      send_lines(14, 1);
       begin
         for (int n = 0; n < 6; n++) begin
-          wait_position(ref_line, 230 + 3 * n);
-          repeat (4) read_drift_now();
+          wait_position(base + 2 * n, 230 + 3 * n);
+          repeat (3) read_drift_now();
         end
       end
     join
@@ -311,7 +313,7 @@
     send_lines(5, 1);
     drain();
     expect_drift_exact(0, 0);
-    require(candidates[0].active == default_settings(), "model not at the defaults");
+    require(board.candidates[0].active == default_settings(), "model not at the defaults");
 
     // (1) a set applied before the stream starts waits and takes the first slot
     $display("apply: a set applied before the stream starts");
@@ -362,11 +364,11 @@
           send_lines(2, 1);
           begin
             // lead by the access time so that the acknowledge lands on the phase
-            wait_position(ref_line, phases[p] - 10 < 0 ? 0 : phases[p] - 10);
             reg_store(ADDR_THRESH, thresh_word(60 + 40 * (p % 3), 200 - 30 * (p % 4)));
-            apply_settings(0, ack_ps);
+          wait_position(ref_line, phases[p] - 10 < 0 ? 0 : phases[p] - 10);
+          apply_settings(0, ack_ps);
             $display("  phase %0d: applied at line %0d cycle %0d, %0d outcomes", phases[p],
-                     ref_line, drv_position, candidates.size());
+                     ref_line, drv_position, board.candidates.size());
           end
         join
         read_drift_now();
@@ -430,7 +432,7 @@
     join
     send_lines(2, 1);
     $display("resets: the pixel side runs on the defaults until an apply");
-    require(candidates[0].active == default_settings(), "model not at the defaults");
+    require(board.candidates[0].active == default_settings(), "model not at the defaults");
     apply(1);
     send_lines(3, 1);
     read_drift_now();
@@ -484,10 +486,14 @@
         wait_position(ref_line, 30);
         pixel_reset(4);
         reg_access(0, ADDR_STATUS, 0, value, ack_ps, 1);
-        check_status(value, ack_ps);
+        board.check_status(value, ack_ps);
+        wait_ps(now_ps() + SNAPSHOT_LAG_PS);
+        read_status(value);
+        if (!value[15]) fail("STATUS.PIX_RESET not set by a minimum-length rst_pix_n");
+        clear_status(32'h8000);
       end
     join
-    require(candidates[0].active == default_settings(), "pixel reset did not act in the model");
+    require(board.candidates[0].active == default_settings(), "pixel reset did not act in the model");
     fork
       send_lines(3, 1);
       begin
@@ -537,8 +543,20 @@
                 32'h0 | ((trial * 5) % 16));
   endtask
 
+  // Which set the surviving outcome runs on
+  function automatic string set_outcome(settings_t applied);
+    if (board.candidates.size() != 1) return "still open";
+    if (board.candidates[0].active == default_settings()) return "defaults";
+    if (board.candidates[0].active.bright == applied.bright &&
+        board.candidates[0].active.dark == applied.dark)
+      return "new";
+    return "old";
+  endfunction
+
   task automatic test_cdc_apply();
     longint ack_ps;
+    longint trial_reset_ps;
+    settings_t trial_set;
     logic [31:0] value;
     scene_waves(600.0);
     scene_shift(0, 0.5, -0.4, 0.0, 0.0);
@@ -555,18 +573,27 @@
       fork
         send_lines(2, 1);
         begin
+          int acks;
           wait_position(ref_line, 30);
           program_trial_set(trial + 1);
-          apply_settings(1, ack_ps);
-          wait_ps(ack_ps + (trial - 1) * 40_000 + (trial % 3) * 9_000);
-          @(negedge clk_reg);
-          register_reset_assert();
-          repeat (4) @(negedge clk_reg);
-          register_reset_release();
-          $display("  trial %0d: rst_reg_n %0d ps after the apply, %0d outcomes", trial,
-                   reg_reset_assert_ps - ack_ps, candidates.size());
+          trial_set = shadow_set();
+          acks = apply_acks;
+          fork
+            apply_settings(1, ack_ps);
+            begin
+              // count from the acknowledging edge, with a varying part of a cycle on top
+              while (apply_acks <= acks) @(apply_ack_event);
+              repeat (trial) @(negedge clk_reg);
+              #(real'(trial % 4) * 9.0);
+              register_reset_assert();
+              repeat (4) @(negedge clk_reg);
+              register_reset_release();
+            end
+          join
         end
       join
+      $display("  trial %0d: rst_reg_n %0d ps after the apply, set %s", trial,
+               board.reg_reset_assert_ps - last_apply_ack_ps, set_outcome(trial_set));
       read_drift_now();
       check_status_now();
     end
@@ -576,13 +603,26 @@
       fork
         send_lines(4, 1);
         begin
+          int acks;
+          longint reset_ps;
           wait_position(ref_line, 30);
           program_trial_set(trial + 20);
-          apply_settings(1, ack_ps);
-          wait_ps(ack_ps + longint'(trial * 2 * pix_period * 1000.0));
-          pixel_reset(4);
+          trial_set = shadow_set();
+          acks = apply_acks;
+          fork
+            apply_settings(1, ack_ps);
+            begin
+              while (apply_acks <= acks) @(apply_ack_event);
+              repeat (2 * trial) @(negedge clk_pix);
+              reset_ps = now_ps();
+              pixel_reset(4);
+            end
+          join
+          trial_reset_ps = reset_ps - last_apply_ack_ps;
         end
       join
+      $display("  trial %0d: rst_pix_n %0d ps after the apply, set %s", trial, trial_reset_ps,
+               set_outcome(trial_set));
       read_drift_now();
       clear_status(32'h8000);
     end
@@ -612,7 +652,7 @@
           repeat (4) @(negedge clk_reg);
           register_reset_release();
           reg_access(0, ADDR_DRIFT_L, 0, value, ack_ps, 1);
-          if (!drift_allowed(0, value, ack_ps)) fail($sformatf("DRIFT_L %h after cut", value));
+          if (!board.drift_allowed(0, value, ack_ps)) fail($sformatf("DRIFT_L %h after cut", value));
           repeat (3) read_drift_now();
           program_set(thresh_word(200, 200), gain_word(160, 6, 160, 6), 0, 0, 32'hF);
           apply(0);
@@ -627,7 +667,7 @@
         send_lines(4, 1);
         begin
           wait_position(ref_line, 257);
-          wait_ps(slot_ps + longint'((trial - 2) * 3 * pix_period * 1000.0));
+          wait_pixel_ps(slot_ps + longint'((trial - 2) * 3 * pix_period * 1000.0));
           pixel_reset(4);
           repeat (4) read_drift_now();
           program_set(thresh_word(200, 200), gain_word(160, 6, 160, 6), 0, 0, 32'hF);
@@ -642,20 +682,30 @@
 
   // Stream errors
 
-  task automatic release_at(input int beat, input bit in_blank);
-    line_t cfg;
-    $display("errors: rst_pix_n released for beat %0d%s", beat, in_blank ? " of blanking" : "");
-    cfg = normal_line(1);
-    fork
-      send_line(cfg);
-      begin
-        // the synchronizer holds the reset for two edges after release
-        @(negedge clk_pix);
-        rst_pix_n = 0;
-        wait_position(ref_line, (in_blank ? 256 : 0) + beat - 2);
-        rst_pix_n = 1;
-      end
-    join
+  // Release rst_pix_n so that the first beat the block takes is `beat` of the next line
+  task automatic release_at(input int beat);
+    $display("errors: rst_pix_n released for beat %0d", beat);
+    @(negedge clk_pix);
+    rst_pix_n = 0;
+    idle_cycles(8);
+
+    // the synchronizer holds the reset for two edges after the release
+    if (beat < 2) begin
+      @(negedge clk_pix);
+      rst_pix_n = 1;
+      if (beat == 0) idle_cycles(1);
+      send_line(normal_line(1));
+    end else begin
+      fork
+        send_line(normal_line(1));
+        begin
+          @(negedge clk_pix);
+          repeat (beat - 2) @(negedge clk_pix);
+          rst_pix_n = 1;
+        end
+      join
+    end
+    require(board.candidates[0].started == (beat == 0), "release missed its beat");
     send_lines(4, 1);
     clear_status(32'h8000);
   endtask
@@ -745,11 +795,11 @@
     expect_and_clear(32'h0200, "extra test start-of-line");
 
     // DR-3 release points
-    release_at(0, 0);
-    release_at(1, 0);
-    release_at(100, 0);
-    release_at(255, 0);
-    release_at(10, 1);
+    release_at(0);
+    release_at(1);
+    release_at(100);
+    release_at(255);
+    release_at(256 + 10);
     expect_errors_clean();
 
     // a whole scan: reference-only first line, test one line behind
@@ -817,14 +867,14 @@
     reg_store(ADDR_SEAM_MASK, 32'h0);
     apply(0);
     send_lines(2, 1);
-    earlier = candidates[0].nonzero_edge;
+    earlier = board.candidates[0].nonzero_edge;
     foreach (xs[i])
       foreach (ys[j]) begin
         for (int r = 0; r < 2; r++) scene_shift(r, xs[i], ys[j], 0.0, 0.0);
         edge_combination(xs[i], ys[j]);
       end
     for (int i = 0; i < 3; i++)
-      require(candidates[0].nonzero_edge[i] > earlier[i], "no difference at an edge column");
+      require(board.candidates[0].nonzero_edge[i] > earlier[i], "no difference at an edge column");
     $display("edges: latency at columns 0, 1, 254, 255: %0d %0d %0d %0d", edge_latency[0],
              edge_latency[1], edge_latency[2], edge_latency[3]);
     foreach (edge_latency[i])
@@ -835,14 +885,14 @@
     for (int m = 0; m < 2; m++) begin
       reg_store(ADDR_SEAM_MASK, m ? 32'h9 : 32'hF);
       apply(0);
-      earlier = candidates[0].nonzero_edge;
+      earlier = board.candidates[0].nonzero_edge;
       for (int s = 0; s < 2; s++) begin
         real x;
         x = s ? -0.5 : 0.5;
         for (int r = 0; r < 2; r++) scene_shift(r, x, 0.0, 0.0, 0.0);
         edge_combination(x, 0.0);
       end
-      require(candidates[0].nonzero_edge[0] > earlier[0] && candidates[0].nonzero_edge[2] > earlier[2],
+      require(board.candidates[0].nonzero_edge[0] > earlier[0] && board.candidates[0].nonzero_edge[2] > earlier[2],
               "columns 1 and 254 show no difference to mask");
     end
 
