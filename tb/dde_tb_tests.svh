@@ -526,8 +526,34 @@
     join
     program_working_set(128, 6);
     send_lines(3, 1);
+
+    // A pixel reset early in the blanking cancels that line's slot, and no
+    // slot follows the release before the next complete line
+    $display("resets: rst_pix_n 4 cycles into the blanking, then 300 idle cycles");
+    fork
+      begin
+        send_lines(1, 1);
+        idle_cycles(300);
+      end
+      begin
+        wait_position(ref_line, 256 + 4);
+        @(negedge clk_pix);
+        rst_pix_n = 0;
+        check_register(ADDR_DRIFT_COUNT);
+        repeat (40) @(negedge clk_pix);
+        rst_pix_n = 1;
+      end
+    join
+    check_register(ADDR_DRIFT_COUNT);
+    wait_ps(now_ps() + SNAPSHOT_LAG_PS);
+    read_status(value);
+    if (!value[15]) fail("STATUS.PIX_RESET not set by a reset in the blanking");
+    clear_status(32'h8000);
+    program_working_set(128, 6);
+    send_lines(3, 1);
     drain();
     wait_ps(now_ps() + SNAPSHOT_LAG_PS);
+    check_register(ADDR_DRIFT_COUNT);
     read_drift_now();
   endtask
 
