@@ -140,8 +140,15 @@ apply the set:
    offsets (specification, settings and offset load).
 
 APPLY_PENDING is high from the acknowledge of the apply write until the set
-has been applied at a slot or dropped by a pixel reset, and for up to 3
-``clk_reg`` cycles after that.
+has been applied at a slot or dropped by a pixel reset, and for up to 4
+``clk_reg`` cycles (160 ns) after that. LOAD_PENDING follows the same rule.
+
+A set is staged at most 640 ns (16 ``clk_reg`` cycles) after the
+acknowledge of its apply write, the wait for a transfer in progress
+included. A slot that falls inside that window may or may not take the set;
+a slot after it always does. An apply made while the sensor is stopped, or
+before the stream starts, waits staged and takes effect at the slot of the
+first complete line.
 
 When accesses meet on one resource, the outcome is as follows.
 
@@ -213,7 +220,11 @@ both                as above, each released by its own synchronizer
 A transfer cut by a reset on either side is applied whole or not at all:
 the pixel domain either stages the complete set or does not stage it, and
 the register domain either takes a complete snapshot or none. Which of the
-two happens is free. A settings transfer cut by ``rst_pix_n`` is either
+two happens is free. A pixel reset within 640 ns after a slot may so cut
+that slot's snapshot: the drift registers then keep the one before, and
+DRIFT_COUNT does not count that slot. A pixel reset after the last beat of a
+line and before its slot cancels the slot, and no slot follows the release
+before the next complete line. A settings transfer cut by ``rst_pix_n`` is either
 dropped or staged whole after the release, and the first snapshot after
 ``rst_reg_n`` may be one that the pixel domain started before the reset.
 Errors seen during a register reset appear in STATUS after the release.
