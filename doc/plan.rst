@@ -417,8 +417,8 @@ Floorplan
 The die is a rectangle in the ratio 3:2, long edges north and south, sized
 for 66% starting utilization: standard cells of the scan-inserted netlist
 (tie cells included and synthesis buffers removed) plus the macros, over the
-core area. The figures are derived from trial synthesis in ``runs/`` and are
-frozen at RTL freeze.
+core area. The figures were derived from trial synthesis in ``runs/`` and
+were frozen at RTL freeze (below).
 
 Trial synthesis at 8 lanes gives these areas (``runs/``, trial synthesis).
 The layout column counts every flip-flop at the area of its scan twin.
@@ -443,8 +443,28 @@ flip-flops and tie cells counted and synthesis buffers removed
     die       = 2565.12 x 1708.56 um (3:2 within 0.1%)
 
 The core width is a whole number of sites and its height a whole number of
-rows. These figures come from the placement run of ``runs/`` (place-1) and
-stand until RTL freeze.
+rows. These figures come from the placement run of ``runs/`` (place-1).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen. The sources in ``rtl/`` are those from which the
+figures above, the first routed database and the full sign-off run were
+made; no RTL change was called for by those runs. The outline is frozen
+with the netlist, and the floorplan takes it as given rather than sizing it:
+
+==========  ==========================  ==============================
+outline     width x height (um)         note
+==========  ==========================  ==============================
+die         2565.12 x 1708.56           3:2, long edges north and south
+core        2524.80 x 1663.20           5,260 sites by 440 rows
+margins     20.16 each side, 22.68      42 sites and 6 rows
+            top and bottom
+==========  ==========================  ==============================
+
+From the freeze on, every RTL change carries its reason from a report, a
+review finding or a failing test, and the bench's coverage and mutant runs
+stay in CI.
 
 The macros stand in four rows of three, centred in x, with their pin edges
 facing the logic.

@@ -31,8 +31,9 @@ set core_margin_x [expr {42 * 0.48}]
 set core_margin_y [expr {6 * 3.78}]
 
 # Leave the outline empty to size it from the netlist; give both figures once the outline is frozen.
-set frozen_die_width {}
-set frozen_die_height {}
+# Frozen at RTL freeze: the figures that 66% starting utilization gave on the frozen netlist.
+set frozen_die_width 2565.12
+set frozen_die_height 1708.56
 
 # floorplan: macro rows, south to north, each a pattern of the instances and their orientation
 set macro_rows {
