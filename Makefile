@@ -34,7 +34,7 @@ RTL_FILES = $(shell test -f $(RTL_LIST) && sed -e 's,//.*,,' -e 's,\#.*,,' $(RTL
 	while read -r name; do test -z "$$name" || { test -e "$$name" && echo "$$name" || echo "$(dir $(RTL_LIST))$$name"; }; done)
 
 .PHONY: all synth floorplan pdn scan place place-report cts global-route route route-report image image-routed \
-	gds views flow-ci ci check-floorplan check-floorplan-selftest check-route check-route-selftest early equivalence \
+	gds views flow-ci ci check-floorplan check-floorplan-selftest check-route check-route-selftest check-clock-selftest early equivalence \
 	signoff clean FORCE
 
 all: flow-ci
@@ -55,7 +55,8 @@ image-routed: $(FLOW_DIR)/image_routed.stamp
 gds: $(FLOW_DIR)/gds.stamp
 views: $(BUILD_DIR)/views.stamp
 flow-ci: route-report check-floorplan check-route
-ci: bench-signoff flow-ci check-floorplan-selftest check-route-selftest early equivalence xcheck-selftest scan-check-selftest
+ci: bench-signoff flow-ci check-floorplan-selftest check-route-selftest check-clock-selftest early equivalence xcheck-selftest \
+	scan-check-selftest
 
 $(SYNTH_DIR)/synth.stamp: FORCE
 	@test -f $(RTL_LIST) || { echo "synth: file list $(RTL_LIST) is missing" >&2; exit 1; }
@@ -130,6 +131,18 @@ check-floorplan: $(FLOW_DIR)/place.stamp
 	$(call check_command,$(FLOW_DIR)/3_scan.def,$(FLOW_DIR)/4_place.def,)
 
 # The check must pass on the placed design and fail on each bad case
+# The clock report must fail against limits that the tree cannot meet and a figure that it does not measure
+check-clock-selftest: $(FLOW_DIR)/route_report.stamp
+	@mkdir -p $(FLOW_DIR)/selftest/clock
+	@if env SPEC=tests/cases/clock_report/tight_spec.rst REPORT_DIR=$(FLOW_DIR)/selftest/clock \
+		$(call script_command,7_route,scripts/clock_report.tcl) >$(FLOW_DIR)/selftest/clock/clock.log 2>&1; then \
+		echo "check-clock-selftest: limits that the tree cannot meet passed" >&2; exit 1; fi
+	@grep -q 'clock_report: FAIL advance clk_pix slow' $(FLOW_DIR)/selftest/clock/clock.log
+	@grep -q 'clock_report: FAIL missing advance clk_reg slow' $(FLOW_DIR)/selftest/clock/clock.log
+	@grep -q 'pass' $(FLOW_DIR)/reports/clock.rpt
+	@if grep -q FAIL $(FLOW_DIR)/reports/clock.rpt; then echo "check-clock-selftest: the routed tree fails" >&2; exit 1; fi
+	@echo "check-clock-selftest: the tight limits and the unmeasured figure failed, the routed tree passed"
+
 check-floorplan-selftest: $(FLOW_DIR)/place.stamp
 	@mkdir -p $(FLOW_DIR)/selftest
 	sed -f tests/cases/check_floorplan/flipped_macro.sed $(FLOW_DIR)/4_place.def >$(FLOW_DIR)/selftest/flipped_macro.def
@@ -162,6 +175,7 @@ check-route-selftest: $(FLOW_DIR)/route_report.stamp
 	@grep -q 'FAIL unrouted nets: 2' $(FLOW_DIR)/selftest/check_route.log
 	@grep -q 'FAIL setup WNS' $(FLOW_DIR)/selftest/check_route.log
 	@grep -q 'pending router DRC violations: 3' $(FLOW_DIR)/selftest/check_route.log
+	@grep -q 'FAIL share of instances on paths failing at 6.176 ns (%): 2.55' $(FLOW_DIR)/selftest/check_route.log
 	@if python3 scripts/check_route.py --pending tests/cases/check_route/pending $(FLOW_DIR)/reports/route_summary.rpt \
 		>$(FLOW_DIR)/selftest/check_route_missing.log 2>&1; then \
 		echo "check-route-selftest: a summary without the shift figures passed" >&2; exit 1; fi

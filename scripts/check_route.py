@@ -18,6 +18,10 @@ RULES = [
     ("route_hold", "hold_wns", "hold WNS at the fast corner (ns)", lambda value: value >= 0),
     ("route_setup", "setup_wns_shift", "setup WNS in shift (ns)", lambda value: value >= 0),
     ("route_hold", "hold_wns_shift", "hold WNS in shift (ns)", lambda value: value >= 0),
+    # design review DR-9: timed at the ECO period, failing paths cross about 1% of instances at most
+    ("route_eco_margin", "failing_instances_6p176", "instances on paths failing at 6.176 ns", lambda value: value >= 0),
+    ("route_eco_margin", "failing_share_6p176", "share of instances on paths failing at 6.176 ns (%)",
+     lambda value: 0 <= value <= 1.0),
 ]
 
 

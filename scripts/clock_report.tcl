@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_route"}]
 set spec [expr {[info exists ::env(SPEC)] ? $::env(SPEC) : "doc/plan.rst"}]
-set report_dir $build_dir/reports
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$build_dir/reports"}]
 file mkdir $report_dir
 
 # Read the figures of the clock tree table in the specification
