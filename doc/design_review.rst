@@ -101,7 +101,9 @@ bench run (``+test=...``) or the flow run that covers the case.
      - Logic is pipelined for 6.176 ns, and the layout repairs carry a
        setup margin, while the base sign-off constraints keep 6.430 ns.
      - Placed timing reported at both periods; the routed base timed at
-       6.176 ns with a count of instances on failing paths.
+       6.176 ns with a count of instances on failing paths, which the route
+       check of CI requires and holds to 1% (routed base: 0 instances,
+       worst setup +0.301 ns; runs/route_1.rst).
    * - R-1
      - After reset the pixel side ran on a never-loaded settings copy, so
        line 2 came out with random thresholds, mask and gain.
