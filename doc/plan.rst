@@ -434,16 +434,19 @@ dde_cdc         1          543      23,829        30,672
 whole block     1          106,752  1,596,090     1,813,215
 ==============  =========  =======  ============  =================
 
-The outline follows from the cells at the start of placement, with scan
-flip-flops and tie cells counted and synthesis buffers removed
-(1,924,129 um2), and the twelve macros (850,199 um2)::
+The outline follows from the cells at the start of placement of the frozen
+netlist, with scan flip-flops and tie cells counted and synthesis buffers
+removed (122,939 cells, 1,929,025 um2), and the twelve macros
+(850,199 um2)::
 
-    core area = (1,924,129 + 850,199) / 0.66 = 4.204 mm2
-    core      = 2524.80 x 1663.20 um (4.199 mm2, 66.07%)
-    die       = 2565.12 x 1708.56 um (3:2 within 0.1%)
+    core area = (1,929,025 + 850,199) / 0.66 = 4.211 mm2
+    core      = 2527.20 x 1666.98 um (4.213 mm2, 65.97%)
+    die       = 2567.52 x 1712.34 um (3:2 within 0.1%)
 
 The core width is a whole number of sites and its height a whole number of
-rows. These figures come from the placement run of ``runs/`` (place-1).
+rows. The first placement run of ``runs/`` (place-1) sized a slightly
+earlier netlist (1,924,129 um2) to a die of 2565.12 x 1708.56 um; the
+routed base and the full sign-off run use the figures above.
 
 RTL freeze
 ~~~~~~~~~~
@@ -456,8 +459,8 @@ with the netlist, and the floorplan takes it as given rather than sizing it:
 ==========  ==========================  ==============================
 outline     width x height (um)         note
 ==========  ==========================  ==============================
-die         2565.12 x 1708.56           3:2, long edges north and south
-core        2524.80 x 1663.20           5,260 sites by 440 rows
+die         2567.52 x 1712.34           3:2, long edges north and south
+core        2527.20 x 1666.98           5,265 sites by 441 rows
 margins     20.16 each side, 22.68      42 sites and 6 rows
             top and bottom
 ==========  ==========================  ==============================
@@ -478,7 +481,12 @@ B    centre, lower  left reference ``hi``        south
 A    south edge     left reference ``lo``        north
 ===  =============  ===========================  ================
 
-Rows B and C stand back to back with no cells between them. The band
+Rows B and C stand back to back with no cells between them, a whole number
+of rows apart and at least 2.25 um: the macros' NWell stripes run to their
+edges and reach 0.225 um past the outline, and the kit's deck takes the
+stripes of two macros as different nets, which must keep 1.8 um (NW.b1).
+At 0.58 um apart the first full sign-off run found 4,437 NW.b1 markers
+there (runs/signoff_2.rst); the pair now stands 4.36 um apart. The band
 between rows A and B holds the left reference path, and the band between C
 and D the right one. Each band spans the full core width, because the lanes
 are most of the logic. The input registers and write-data drivers of a

@@ -77,8 +77,32 @@ while {$lead > $macro_clock_advance + $macro_clock_tolerance && $added < 16} {
     estimate_parasitics -placement
     set lead [macro_lead]
 }
-puts [format "cts: macros lead the register mean by %.3f ns at the slow corner after %d delay buffers (aim %.3f)" \
-    $lead $added $macro_clock_advance]
+# A lead short of the advance delays the registers' side instead: every load of the root's input net but
+# the macro branch moves behind one more delay buffer at a time
+set added_registers 0
+while {$lead < $macro_clock_advance - $macro_clock_tolerance && $added_registers < 16} {
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[$inst getName] eq "clk_pix_macro_branch"} continue
+        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set name clk_pix_register_delay_$added_registers
+    set delay [insert_buffer -buffer_cell $register_delay_cell -load_pins [get_pins $loads] \
+        -location [list $root_x $root_y] -buffer_name $name -net_name $name]
+    set delay_inst [$block findInst [get_full_name $delay]]
+    if {$delay_inst eq "NULL" || $delay_inst eq ""} {
+        puts stderr "cts: delay buffer $name is not in the block"
+        exit 1
+    }
+    set root_net [[$delay_inst findITerm X] getNet]
+    incr added_registers
+    estimate_parasitics -placement
+    set lead [macro_lead]
+}
+puts [format "cts: macros lead the register mean by %.3f ns at the slow corner after %d delay buffers on the macro branch and %d ahead of the registers' root (aim %.3f)" \
+    $lead $added $added_registers $macro_clock_advance]
 detailed_placement
 
 # Time the trees as built: port delays now count from the mean register arrival

@@ -72,13 +72,14 @@ make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Stack the macro rows, A and D at the core's edges and B and C back to back at its middle
+# Stack the macro rows, A and D at the core's edges and B and C back to back at its middle, a whole number of
+# rows apart with at least macro_pair_space between them
 lassign $core core_x0 core_y0 core_x1 core_y1
 set macro [$db findMaster $macro_master]
 set macro_width [microns [$macro getWidth]]
 set macro_height [microns [$macro getHeight]]
 set macro_rows_height [expr {ceil($macro_height / $row_height) * $row_height}]
-set pair_height [expr {ceil(2 * $macro_height / $row_height) * $row_height}]
+set pair_height [expr {ceil((2 * $macro_height + $macro_pair_space) / $row_height) * $row_height}]
 set middle [expr {$core_y0 + round(($core_height - $pair_height) / 2 / $row_height) * $row_height}]
 set row_bottom [dict create \
     A [expr {$core_y0 + $macro_rows_height - $macro_height}] \

@@ -32,8 +32,8 @@ set core_margin_y [expr {6 * 3.78}]
 
 # Leave the outline empty to size it from the netlist; give both figures once the outline is frozen.
 # Frozen at RTL freeze: the figures that 66% starting utilization gave on the frozen netlist.
-set frozen_die_width 2565.12
-set frozen_die_height 1708.56
+set frozen_die_width 2567.52
+set frozen_die_height 1712.34
 
 # floorplan: macro rows, south to north, each a pattern of the instances and their orientation
 set macro_rows {
@@ -43,6 +43,10 @@ set macro_rows {
     D {*u_ref_r?u_linebuf?u_sram_lo?*u_macro R0}
 }
 set macro_gap 40.32
+# Space between rows B and C: the macros' NWell stripes run to their edges, and the kit's deck takes the
+# stripes of two macros as different nets, so facing stripes keep 1.8 um (NW.b1) plus the 0.225 um that each
+# macro's NWell reaches past its outline.
+set macro_pair_space 2.25
 set macro_halo 10.0
 set pin_keepout 3.78
 set channel_rows 6
@@ -118,6 +122,7 @@ set clock_max_skew 0.1
 set macro_clock_advance 0.8
 set macro_clock_tolerance 0.05
 set macro_clock_cell sg13g2_buf_8
+set register_delay_cell sg13g2_buf_8
 
 # routing, antenna diodes and fillers (fill cells alone, since decap cells break rule M1.b)
 set antenna_cell sg13g2_antennanp

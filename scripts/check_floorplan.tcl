@@ -100,8 +100,11 @@ set c [dict get $row_boxes C]
 set d [dict get $row_boxes D]
 verdict [expr {[lindex $a 1] - [microns [$core yMin]] < $row_height && [microns [$core yMax]] - [lindex $d 3] < $row_height}] \
     "rows A and D stand at the core's south and north edges"
-verdict [expr {[lindex $a 3] < [lindex $b 1] && [lindex $c 1] - [lindex $b 3] < $row_height && [lindex $c 3] < [lindex $d 1]}] \
-    "rows run A, B, C, D from south to north with B and C back to back"
+set pair_space [expr {[lindex $c 1] - [lindex $b 3]}]
+verdict [expr {[lindex $a 3] < [lindex $b 1] && $pair_space >= $macro_pair_space && $pair_space < $macro_pair_space + $row_height \
+    && [lindex $c 3] < [lindex $d 1]}] \
+    [format "rows run A, B, C, D from south to north with B and C back to back, %.2f um apart (at least %.2f)" \
+        $pair_space $macro_pair_space]
 
 # keep-outs: no standard cell on a macro, its halo or the keep-out at its pin edge
 foreach inst [find_instances $macro_master *] {
