@@ -74,7 +74,8 @@ grt-1, grt-2: overflow
 grt-1 with the placement's adjustments (Metal2 0.65, Metal3 0.5, Metal4/5 0.15): 1-3 gcell edges over the
 adjusted capacity ("all have free tracks") at the macro-gap mouths and the east ends of rows B/C. grt-2 with
 Metal4/5 at 0.1 for global routing only: 0 overflow in all three routes of the stage; tightest area 100% of
-what detailed routing can fill. Later runs: 0.
+what detailed routing can fill. Later runs, route-3 included: one edge one track over the adjusted
+capacity with free tracks left, which this record first gave as 0 (see ``route_2.rst``).
 
 route-1 to route-3
 ------------------
@@ -110,7 +111,7 @@ Final figures (route-3, after buffer_ports)
    "setup WNS / TNS at 6.430 ns (slow)", "0 / 0 (worst +0.555 ns; signoff +0.533)"
    "setup WNS / TNS at 6.176 ns (slow)", "0 / 0 (worst +0.301 ns), 0 failing instances (0%)"
    "hold (fast)", "worst +0.082 ns (signoff +0.081); shift mode +0.082"
-   "global route overflow", "0"
+   "global route overflow", "1 edge 1 track over the adjusted capacity, free tracks left"
    "router DRC violations", "0"
    "antenna violations", "0"
    "utilization after routing", "66.29 % (cells 1,942,656 um2 without fillers)"

@@ -44,7 +44,7 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - +0.555 at 6.430 (sign-off +0.533), +0.301 at 6.176
      - 0.0
      - +0.082 (sign-off +0.081)
-     - 0
+     - 1 edge over the adjusted capacity by 1 track, free tracks left
      - 0
      - 1,942,656
      - ``route_1.rst``
@@ -58,3 +58,73 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0 in the four finished extra-rule decks
      - n/a
      - ``signoff_1.rst``
+   * - signoff-2
+     - c6dadee (layout of ad01ff8)
+     - full sign-off, complete: FAIL (drc NW.b1, record), sdc open
+     - slack 36 of 36, +0.533
+     - 0.0
+     - +0.081
+     - as route-3
+     - 3,276 NW.b1 markers
+     - 1,942,656
+     - ``signoff_2.rst``
+   * - route-4
+     - 66b8fc1 with the older outline
+     - detailed routing, GDS
+     - +0.390 at 6.430, +0.136 at 6.176
+     - 0.0
+     - +0.067
+     - 1 edge, 1 track
+     - 0
+     - 1,949,664
+     - ``route_2.rst``
+   * - route-5
+     - as route-4, outline of the frozen netlist
+     - detailed routing; clock report FAIL (advance 0.500)
+     - +0.398 at 6.430, +0.144 at 6.176
+     - n/a
+     - n/a
+     - 1 edge, 1 track
+     - 0
+     - n/a
+     - ``route_2.rst``
+   * - route-6
+     - register-side delay by name
+     - detailed routing; clock report FAIL (skew 1.019, insertion 2.613)
+     - not read
+     - n/a
+     - n/a
+     - 1 edge, 1 track
+     - 0
+     - n/a
+     - ``route_2.rst``
+   * - route-7
+     - register-side delay, sg13g2_buf_2
+     - detailed routing; clock report FAIL (advance 1.373)
+     - not read
+     - n/a
+     - n/a
+     - 1 edge, 1 track
+     - 0
+     - n/a
+     - ``route_2.rst``
+   * - route-8
+     - 66b8fc1
+     - detailed routing, GDS, all flow checks pass
+     - +0.384 at 6.430, +0.130 at 6.176
+     - 0.0
+     - +0.099
+     - 1 edge, 1 track
+     - 0
+     - 1,950,202
+     - ``route_2.rst``
+   * - grt-3, grt-4
+     - trials on route-8
+     - global route and detailed routing
+     - +0.452, +0.327 at 6.430
+     - 0.0
+     - +0.078, +0.096
+     - 2 edges; 1 edge
+     - 0
+     - 1,950,054; n/a
+     - ``route_2.rst``
