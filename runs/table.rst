@@ -128,3 +128,13 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0
      - 1,950,054; n/a
      - ``route_2.rst``
+   * - signoff-3
+     - 66b8fc1 (route-8)
+     - full sign-off: OPEN (sdc shift rows pending), 28 checks pass
+     - slack 36 of 36, +0.107
+     - 0.0
+     - +0.079
+     - as route-8
+     - 0 (862 rules)
+     - 1,950,202
+     - ``signoff_3.rst``
