@@ -48,27 +48,27 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# pixel streams from the abutting alignment block
+# pixel streams from the abutting alignment block, the same figures in both modes
 [[timing.port]]
 name = "ref_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "test_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 2.5]
 
 # difference bus to the defect merger across the die
 [[timing.port]]
 name = "diff_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 3.1]
 
 # register port on clk_reg
 [[timing.port]]
 name = "reg_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 
@@ -81,3 +81,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+# outline fixed at RTL freeze: 2567.52 x 1712.34 um from 66% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4396500
