@@ -16,6 +16,10 @@ script_command = env FLOW_DIR=$(FLOW_DIR) STAGE=$(1) laypnr -exit $(2)
 image_command = env QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) IMAGE_DEF=$(1) IMAGE=$(2) \
 	openroad -exit -no_init -threads $(THREADS) flow/image.tcl
 
+# Routed parasitics by the open timer's extractor, which sign-off uses; the router's own extraction read the
+# base's clock network 84 ps faster and its worst setup slack 34 ps worse than sign-off did
+extract_command = env EXTRACT_DEF=$(1) SPEF_DIR=$(2) openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl
+
 views_command = env FLOW_DIR=$(FLOW_DIR) CORNER=$(1) laypnr -exit flow/views.tcl
 
 check_command = env FLOW_DIR=$(FLOW_DIR) START_DEF=$(1) PLACED_DEF=$(2) SETTINGS_OVERRIDE=$(3) laypnr -exit scripts/check_floorplan.tcl
