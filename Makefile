@@ -17,6 +17,8 @@ export PDK_ROOT ?= /opt/pdk
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/eco.mk
+include eco/eco.mk
 
 STAMP := scripts/stamp.sh
 CONSTRAINTS := constraints/dde_func.sdc constraints/dde_shift.sdc constraints/dde_scan.sdc
@@ -33,7 +35,7 @@ GDS_COMMAND = $(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM_DIR)/sg13g2.l
 RTL_FILES = $(shell test -f $(RTL_LIST) && sed -e 's,//.*,,' -e 's,\#.*,,' $(RTL_LIST) | \
 	while read -r name; do test -z "$$name" || { test -e "$$name" && echo "$$name" || echo "$(dir $(RTL_LIST))$$name"; }; done)
 
-.PHONY: all synth floorplan pdn scan place place-report cts global-route route route-report image image-routed \
+.PHONY: all synth floorplan pdn scan place place-report cts global-route route extract route-report image image-routed \
 	gds views flow-ci ci check-floorplan check-floorplan-selftest check-route check-route-selftest check-clock-selftest early equivalence \
 	signoff clean FORCE
 
@@ -48,6 +50,7 @@ place-report: $(FLOW_DIR)/place_report.stamp
 cts: $(FLOW_DIR)/cts.stamp
 global-route: $(FLOW_DIR)/global_route.stamp
 route: $(FLOW_DIR)/route.stamp
+extract: $(FLOW_DIR)/extract.stamp
 route-report: $(FLOW_DIR)/route_report.stamp
 equivalence: $(BUILD_DIR)/equivalence.stamp
 image: $(FLOW_DIR)/image.stamp
@@ -96,8 +99,14 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/global_route.stamp FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/route.log $(FLOW_DIR)/6_grt.odb flow/route.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
 		-- '$(call stage_command,route)'
 
-$(FLOW_DIR)/route_report.stamp: $(FLOW_DIR)/route.stamp FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/route_report.log $(FLOW_DIR)/7_route.odb flow/route_report.tcl $(LAYOUT_SCRIPTS) \
+# Parasitics of the routed layout at each corner, extracted as sign-off extracts them
+$(FLOW_DIR)/extract.stamp: $(FLOW_DIR)/route.stamp FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/extract.log $(FLOW_DIR)/7_route.def flow/extract.tcl flow/settings.tcl \
+		-- '$(call extract_command,$(FLOW_DIR)/7_route.def,$(FLOW_DIR)/parasitics)'
+
+$(FLOW_DIR)/route_report.stamp: $(FLOW_DIR)/extract.stamp FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/route_report.log $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/parasitics/slow.spef \
+		$(FLOW_DIR)/parasitics/fast.spef flow/route_report.tcl $(LAYOUT_SCRIPTS) \
 		$(CONSTRAINTS) scripts/clock_report.tcl scripts/scan_chains.tcl doc/plan.rst \
 		-- '$(call stage_command,route_report) && env MODE=shift $(call stage_command,route_report) \
 		&& $(call script_command,7_route,scripts/scan_chains.tcl) && $(call script_command,7_route,scripts/clock_report.tcl)'
@@ -122,7 +131,7 @@ $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/route.stamp FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/gds.log $(FLOW_DIR)/7_route.def scripts/merge_gds.py -- '$(GDS_COMMAND)'
 
 # Hand-off views, the timing view of each corner written in a session of its own
-$(BUILD_DIR)/views.stamp: $(FLOW_DIR)/route.stamp FORCE
+$(BUILD_DIR)/views.stamp: $(FLOW_DIR)/extract.stamp FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/views.log $(FLOW_DIR)/7_route.odb flow/views.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
 		-- '$(call views_command,) && $(call views_command,slow) && $(call views_command,fast)'
 	@ls -l $(BUILD_DIR)/handoff

@@ -40,8 +40,46 @@ proc read_constraints {period {mode repair}} {
     if {$mode eq "repair"} {
         set_false_path -from [get_ports {scan_en scan_mode}]
     }
-    source $::platform/setRC.tcl
+    set_corner_rc
     set_dont_use $::layout_dont_use
+}
+
+# Set the estimated wire RC of each corner from the platform's nominal figures, capacitance scaled
+proc set_corner_rc {} {
+    source $::platform/setRC.tcl
+    set input [open $::platform/setRC.tcl]
+    set lines [split [read $input] \n]
+    close $input
+    set scaled 0
+    foreach line $lines {
+        if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer ohms farads]} {
+            dict for {corner scale} $::corner_capacitance_scale {
+                set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+            }
+            incr scaled
+        } elseif {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind ohms farads]} {
+            dict for {corner scale} $::corner_capacitance_scale {
+                set_wire_rc -corner $corner -$kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+            }
+            incr scaled
+        }
+    }
+    if {$scaled < 7} {
+        puts stderr "set_corner_rc: only $scaled layer and wire figures found in $::platform/setRC.tcl"
+        exit 1
+    }
+}
+
+# Read the routed layout's extracted parasitics of each corner
+proc read_corner_parasitics {spef_dir {corners {}}} {
+    if {$corners eq ""} { set corners [dict keys $::corner_capacitance_scale] }
+    foreach corner $corners {
+        if {![file exists $spef_dir/$corner.spef]} {
+            puts stderr "read_corner_parasitics: $spef_dir/$corner.spef is missing"
+            exit 1
+        }
+        read_spef -corner $corner $spef_dir/$corner.spef
+    }
 }
 
 # Write the stage's database and DEF

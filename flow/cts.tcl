@@ -70,36 +70,40 @@ proc macro_lead {} {
 }
 set lead [macro_lead]
 set added 0
-while {$lead > $macro_clock_advance + $macro_clock_tolerance && $added < 16} {
-    insert_buffer -buffer_cell $macro_clock_cell -net clk_pix_macros -location [list $root_x $root_y] \
-        -buffer_name clk_pix_macro_delay -net_name clk_pix_macro_delay
-    incr added
-    estimate_parasitics -placement
-    set lead [macro_lead]
-}
-# A lead short of the advance delays the registers' side instead: every load of the root's input net but
-# the macro branch moves behind one more delay buffer at a time
 set added_registers 0
-while {$lead < $macro_clock_advance - $macro_clock_tolerance && $added_registers < 16} {
-    set loads {}
-    foreach iterm [$root_net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        if {[$inst getName] eq "clk_pix_macro_branch"} continue
-        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+
+# Steer the lead into the advance's window one delay buffer at a time. A lead over the window delays the
+# macro branch. A lead short of it delays the registers' side: every load of the root's input net but the
+# macro branch moves behind one more buffer. One register-side buffer can overshoot, so both run in turn.
+while {$added + $added_registers < 16} {
+    if {$lead > $macro_clock_advance + $macro_clock_tolerance} {
+        insert_buffer -buffer_cell $macro_clock_cell -net clk_pix_macros -location [list $root_x $root_y] \
+            -buffer_name clk_pix_macro_delay -net_name clk_pix_macro_delay
+        incr added
+    } elseif {$lead < $macro_clock_advance - $macro_clock_tolerance} {
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[$inst getName] eq "clk_pix_macro_branch"} continue
+            lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        set name clk_pix_register_delay_$added_registers
+        set delay [insert_buffer -buffer_cell $register_delay_cell -load_pins [get_pins $loads] \
+            -location [list $root_x $root_y] -buffer_name $name -net_name $name]
+        set delay_inst [$block findInst [get_full_name $delay]]
+        if {$delay_inst eq "NULL" || $delay_inst eq ""} {
+            puts stderr "cts: delay buffer $name is not in the block"
+            exit 1
+        }
+        set root_net [[$delay_inst findITerm X] getNet]
+        incr added_registers
+    } else {
+        break
     }
-    set name clk_pix_register_delay_$added_registers
-    set delay [insert_buffer -buffer_cell $register_delay_cell -load_pins [get_pins $loads] \
-        -location [list $root_x $root_y] -buffer_name $name -net_name $name]
-    set delay_inst [$block findInst [get_full_name $delay]]
-    if {$delay_inst eq "NULL" || $delay_inst eq ""} {
-        puts stderr "cts: delay buffer $name is not in the block"
-        exit 1
-    }
-    set root_net [[$delay_inst findITerm X] getNet]
-    incr added_registers
     estimate_parasitics -placement
     set lead [macro_lead]
+    puts [format "cts: lead %.3f ns after %d macro-side and %d register-side delay buffers" $lead $added $added_registers]
 }
 puts [format "cts: macros lead the register mean by %.3f ns at the slow corner after %d delay buffers on the macro branch and %d ahead of the registers' root (aim %.3f)" \
     $lead $added $added_registers $macro_clock_advance]

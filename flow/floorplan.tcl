@@ -212,12 +212,37 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: register corner from (%.1f, %.1f) holds %d cells of %s" $corner_x0 $corner_y0 $members $register_block_pattern]
 
+# Hold the arbiter beside the east ends of the centre rows, next to the difference pins. Left free, the
+# placer spread its three register stages over the whole path from the lanes, and the threshold compare
+# then drove 1,000 um of wire in its own cycle. Fenced, the lanes' transfer cycle carries that wire.
+set arbiter_x0 [expr {$row_x1 + $macro_halo}]
+set arbiter_y0 [expr {[dict get $row_bottom B] - $arbiter_reach_rows * $row_height}]
+set arbiter_y1 [expr {[dict get $row_bottom C] + $macro_height + $arbiter_reach_rows * $row_height}]
+set region [odb::dbRegion_create $block arbiter_east]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [um $arbiter_x0] [um $arbiter_y0] [um $core_x1] [um $arbiter_y1]
+set group [odb::dbGroup_create $region arbiter_east]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match $arbiter_pattern [$inst getName]] && [$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr members
+    }
+}
+if {!$members} {
+    puts stderr "floorplan: no cell matches $arbiter_pattern"
+    exit 1
+}
+puts [format "floorplan: arbiter from (%.1f, %.1f) to (%.1f, %.1f) holds %d cells of %s" \
+    $arbiter_x0 $arbiter_y0 $core_x1 $arbiter_y1 $members $arbiter_pattern]
+
 # Place the pins by edge, each interface in its stretch of the floorplan
 set band_ab [list [expr {[dict get $row_bottom A] + $macro_height}] [dict get $row_bottom B]]
 set band_cd [list [expr {[dict get $row_bottom C] + $macro_height}] [dict get $row_bottom D]]
 set centre [list [dict get $row_bottom B] [expr {[dict get $row_bottom C] + $macro_height}]]
 set west_end [list $core_x0 [expr {$row_x0 - $macro_halo}]]
 set east_end [list [expr {$row_x1 + $macro_halo}] $core_x1]
+set segment_spans [dict create]
 foreach {name edge patterns stretch from to} $pin_segments {
     lassign [set $stretch] low high
     set start [expr {$low + $from * ($high - $low)}]
@@ -235,7 +260,36 @@ foreach {name edge patterns stretch from to} $pin_segments {
     puts [format "floorplan: %d pins of %s on the %s edge from %.1f to %.1f um" [llength $names] $name $edge $start $end]
     set side [dict get {west left east right north top south bottom} $edge]
     set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $side $start $end]
+    dict set segment_spans $name [list $edge $start $end $names]
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# Spread some segments evenly over their whole stretch in bit order. Left to the pin placer, the difference
+# pins gathered within 158 of their 232 um next to the fenced arbiter, and the routes from the output
+# buffers then overfilled the strip between the core and the die edge at the cluster's ends.
+proc bus_order {first second} {
+    set first_key [list [regsub {\[.*} $first {}] [expr {[regexp {\[([0-9]+)\]} $first -> bit] ? $bit : -1}]]
+    set second_key [list [regsub {\[.*} $second {}] [expr {[regexp {\[([0-9]+)\]} $second -> bit] ? $bit : -1}]]
+    set by_name [string compare [lindex $first_key 0] [lindex $second_key 0]]
+    expr {$by_name ? $by_name : [lindex $first_key 1] - [lindex $second_key 1]}
+}
+set die [$block getDieArea]
+foreach name $pin_spread_segments {
+    lassign [dict get $segment_spans $name] edge start end names
+    set names [lsort -command bus_order $names]
+    set count [llength $names]
+    set step [expr {($end - $start) / $count}]
+    for {set index 0} {$index < $count} {incr index} {
+        set along [expr {$start + ($index + 0.5) * $step}]
+        switch $edge {
+            west  { set location [list [microns [$die xMin]] $along]; set layer $pin_layer_horizontal }
+            east  { set location [list [microns [$die xMax]] $along]; set layer $pin_layer_horizontal }
+            north { set location [list $along [microns [$die yMax]]]; set layer $pin_layer_vertical }
+            south { set location [list $along [microns [$die yMin]]]; set layer $pin_layer_vertical }
+        }
+        place_pin -pin_name [lindex $names $index] -layer $layer -location $location -force_to_die_boundary
+    }
+    puts [format "floorplan: %d pins of %s spread %.2f um apart" $count $name $step]
+}
 
 save_stage 1_floorplan

@@ -47,8 +47,8 @@ foreach name {ports pins cells nets clocks} {
 set_propagated_clock [all_clocks]
 note sdc_unmatched $unmatched
 
-# Extract the routed wires for the timer
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# Time on the routed wires as sign-off extracts them
+read_corner_parasitics $build_dir/parasitics
 
 # Count endpoints that no constraint reaches
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
@@ -179,7 +179,6 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 note cell_area [format %.0f $cell_area] um2
 note utilization [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_area}]] %
 
-# Write the netlist without fillers, and the parasitics
+# Write the netlist without fillers
 write_verilog -remove_cells $filler_cells $build_dir/7_route.v
-write_spef $build_dir/7_route.spef
 close $summary

@@ -11,6 +11,11 @@ set corner_libs [dict create \
     fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]]
 set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# Sign-off extracts with the kit's nominal rules and times the slow corner with 12% more capacitance and
+# the fast corner with 12% less, so every timing stage of the flow scales its wires the same way.
+set extraction_rules $platform/rcx_patterns.rules
+set corner_capacitance_scale [dict create slow 1.12 fast 0.88]
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -55,6 +60,8 @@ set channel_max_fill 0.70
 set band_max_fill 0.67
 set register_block_pattern u_regs.*
 set register_corner_rows 20
+set arbiter_pattern u_arbiter.*
+set arbiter_reach_rows 0
 
 # floorplan: pins by edge, each segment placed within a stretch of the floorplan (a band, the centre rows,
 # or the ends of the north edge beside row D) from one share of its length to another
@@ -69,6 +76,8 @@ set pin_segments {
     scan    north {scan_en scan_mode scan_in* scan_out*}  west_end  0.10 0.90
     reg     north {clk_reg rst_reg_n reg_*}               east_end  0.10 0.90
 }
+
+set pin_spread_segments {diff}
 
 # layers
 set min_signal_layer Metal2
@@ -85,10 +94,12 @@ set macro_strap_offset 4.8
 
 # Metal5 straps run along the rows, so each is centred between two rails (the offset is a strap's centre
 # above the core's edge). A strap over a rail of the other net would block that rail's via stack to
-# TopMetal1 (PDN-0179).
+# TopMetal1 (PDN-0179). At this offset every strap near a macro row lies over the macros or at least
+# 39 um clear of their pin-edge channels, whose wiring fans out along Metal5. At 20.5 rows a strap ran
+# beside each of the four channels and took the tracks that their routes needed.
 set metal5_strap_width 1.6
 set metal5_strap_pitch [expr {40 * $row_height}]
-set metal5_strap_offset [expr {20.5 * $row_height}]
+set metal5_strap_offset [expr {10.5 * $row_height}]
 
 # scan flop swap
 set scan_swap {
@@ -119,8 +130,10 @@ set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
 set clock_root_cell sg13g2_buf_16
 set clock_cluster_size 8
 set clock_max_skew 0.1
-set macro_clock_advance 0.8
-set macro_clock_tolerance 0.05
+# The clock stage aims the SRAM lead below the middle of the specification's 0.70 to 0.90 ns, because the
+# routed lead came out 0.04 to 0.10 ns over the stage's estimate
+set macro_clock_advance 0.76
+set macro_clock_tolerance 0.04
 set macro_clock_cell sg13g2_buf_8
 set register_delay_cell sg13g2_buf_8
 

@@ -38,8 +38,7 @@ set ::CLK_PIX_PERIOD $flow_clk_pix_period
 set ::scan_en_free 0
 foreach path $views_sdc { read_sdc $path }
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_corner_parasitics $build_dir/parasitics [expr {$corner eq "" ? "" : $corner}]
 
 if {$corner ne ""} {
     # Write this corner's timing view

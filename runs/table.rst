@@ -138,3 +138,43 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0 (862 rules)
      - 1,950,202
      - ``signoff_3.rst``
+   * - route-9
+     - e469051 with corner-scaled parasitics
+     - detailed routing, sign-off slack and electrical
+     - +0.625 at 6.430 (sign-off +0.626), +0.371 at 6.176
+     - 0.0
+     - +0.078 (sign-off +0.088)
+     - 5 edges over by 5 tracks
+     - 0
+     - 1,979,053
+     - ``route_3.rst``
+   * - route-10, route-11
+     - straps moved, arbiter fenced
+     - detailed routing; clock report failed (lead 1.02, 0.906 ns)
+     - n/a
+     - 0.0
+     - n/a
+     - 7 edges at the east edge
+     - 0
+     - n/a
+     - ``route_3.rst``
+   * - route-12
+     - difference pins spread, lead aimed at 0.76 ns
+     - detailed routing, all flow checks pass; sign-off slack, electrical and clocks pass
+     - +0.594 at 6.430 (sign-off +0.595), +0.340 at 6.176
+     - 0.0
+     - +0.091 (sign-off +0.091)
+     - 1 edge, 1 track
+     - 0
+     - 1,956,146
+     - ``route_3.rst``
+   * - route-13
+     - gap mouths closed after global placement (not kept)
+     - detailed routing
+     - +0.658 at 6.430, +0.404 at 6.176
+     - 0.0
+     - +0.073
+     - 1 edge, 1 track, moved to the east edge
+     - 0
+     - 1,990,388
+     - ``route_3.rst``

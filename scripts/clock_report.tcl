@@ -33,7 +33,7 @@ set ::clock_tree_built 1
 read_constraints $flow_clk_pix_period func
 set_propagated_clock [all_clocks]
 if {[string match *route* $stage]} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    read_corner_parasitics $build_dir/parasitics
 } else {
     estimate_parasitics -placement
 }
