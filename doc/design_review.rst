@@ -102,10 +102,9 @@ bench run (``+test=...``) or the flow run that covers the case.
        setup margin, while the base sign-off constraints keep 6.430 ns.
      - Placed timing reported at both periods; the routed base timed at
        6.176 ns with a count of instances on failing paths, which the route
-       check of CI requires and holds to 1% (routed base: 0 instances,
-       worst setup +0.130 ns; runs/route_2.rst). The count uses the
-       flow's nominal extraction; at sign-off's maximum RC the worst path
-       would fail at 6.176 ns by about 0.15 ns (runs/signoff_3.rst).
+       check of CI requires and holds to 1%. The flow times at sign-off's
+       corner parasitics, and the routed base has 0 instances on failing
+       paths at 6.176 ns, worst setup +0.340 ns (runs/route_3.rst).
    * - R-1
      - After reset the pixel side ran on a never-loaded settings copy, so
        line 2 came out with random thresholds, mask and gain.

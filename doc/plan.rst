@@ -492,7 +492,11 @@ and D the right one. Each band spans the full core width, because the lanes
 are most of the logic. The input registers and write-data drivers of a
 reference sit at its band's west end, the test input registers and
 test-pixel delay beside the west ends of rows B and C, and the arbiter and
-output registers beside their east ends. The register block sits at the
+output registers beside their east ends. A region over the east ends of the
+centre rows holds the arbiter there, so that its three register stages stay
+together and the lanes' transfer cycle, which is wire only, carries the
+distance from the lanes. The difference pins are spread evenly over their
+stretch of the east edge, about 2 um apart, in bit order. The register block sits at the
 north-east end of the right band, below the register pins. Signals use
 Metal1 to Metal5.
 
@@ -583,7 +587,9 @@ Each Metal5 strap lies midway between two rails. A strap over a rail of
 the other net would block that rail's via stack to TopMetal1, and the grid
 generator then stops with PDN-0179, which is what a strap pitch of 75.6 um
 with VDD and VSS half a pitch apart did: both straps then lie over rails of
-one parity.
+one parity. The straps start 10.5 rows above the core's edge, so that every
+strap near a macro row lies over the macros or at least 39 um clear of their
+pin-edge channels, whose wiring fans out along Metal5.
 
 The chip feeds the block where its TopMetal2 straps cross the TopMetal1
 pins. The chip's straps are taken as horizontal pairs at a pitch of
