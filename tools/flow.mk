@@ -20,7 +20,9 @@ image_command = env QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) IMAGE_DEF=$(1
 # base's clock network 84 ps faster and its worst setup slack 34 ps worse than sign-off did
 extract_command = env EXTRACT_DEF=$(1) SPEF_DIR=$(2) openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl
 
-views_command = env FLOW_DIR=$(FLOW_DIR) CORNER=$(1) laypnr -exit flow/views.tcl
+# $(1): view (all, sdc_shift or lib), $(2): corner, $(3): database, $(4): SPEF folder, $(5): views folder, $(6): period
+views_command = env FLOW_DIR=$(FLOW_DIR) VIEW=$(1) CORNER=$(2) VIEWS_DB=$(3) VIEWS_SPEF_DIR=$(4) VIEWS_DIR=$(5) \
+	VIEWS_PERIOD=$(6) laypnr -exit flow/views.tcl
 
 check_command = env FLOW_DIR=$(FLOW_DIR) START_DEF=$(1) PLACED_DEF=$(2) SETTINGS_OVERRIDE=$(3) laypnr -exit scripts/check_floorplan.tcl
 
