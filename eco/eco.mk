@@ -1,0 +1,83 @@
+# Timing ECO rounds on the routed base
+
+ECO_DIR ?= $(BUILD_DIR)/eco
+ECO_BASE ?= $(FLOW_DIR)
+ECO_BASE_STAMP ?= $(FLOW_DIR)/route.stamp
+ECO_ROUNDS := 1
+ECO_LAST := $(ECO_DIR)/round_$(lastword $(ECO_ROUNDS))
+ECO_MAX_TOUCHED_PCT := 4
+ECO_MAX_AREA_PCT := 2
+ECO_SCRIPTS = eco/common.tcl eco/timing.tcl flow/extract.tcl tools/eco.mk tools/eco_options.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS)
+ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+
+# Round 1 starts from the routed base, and every later round from the result of the one before it
+eco_previous = $(word $(1),0 1 2 3 4 5 6 7 8)
+eco_input = $(if $(filter 1,$(1)),$(ECO_DIR)/base,$(ECO_DIR)/round_$(call eco_previous,$(1)))
+eco_start = $(if $(filter 1,$(1)),$(ECO_BASE)/7_route.odb,$(call eco_input,$(1))/$(TOP).odb)
+eco_last_flag = $(if $(filter $(1),$(lastword $(ECO_ROUNDS))),1,0)
+
+# The flow's GDS merge, on a round's DEF
+eco_gds_command = $(patsubst $(FLOW_DIR)/$(TOP).gds,$(2),$(patsubst $(FLOW_DIR)/7_route.def,$(1),$(GDS_COMMAND)))
+
+eco_report_command = python3 scripts/eco_report.py $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(SYNTH_LIBS)) \
+	--base $(ECO_BASE)/7_route.def $(foreach round,$(1),--round $(round)) \
+	--max-touched-pct $(ECO_MAX_TOUCHED_PCT) --max-area-pct $(ECO_MAX_AREA_PCT) --report $(2)
+
+ECO_ROUND_DEFS = $(foreach round,$(ECO_ROUNDS),round_$(round)=$(ECO_DIR)/round_$(round)/$(TOP).def)
+
+.PHONY: eco eco-report eco-report-selftest eco-equivalence eco-gds
+
+eco: $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round_$(round).stamp)
+eco-report: $(ECO_DIR)/report.stamp
+eco-equivalence: $(BUILD_DIR)/eco_equivalence.stamp
+eco-gds: $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round_$(round)_gds.stamp)
+
+# Parasitics of the routed base, extracted as sign-off extracts them
+$(ECO_DIR)/base.stamp: $(ECO_BASE_STAMP) FORCE
+	@$(STAMP) $@ $(ECO_DIR)/base/extract.log $(ECO_BASE)/7_route.def flow/extract.tcl flow/settings.tcl \
+		-- '$(call extract_command,$(ECO_BASE)/7_route.def,$(ECO_DIR)/base/parasitics)'
+
+$(foreach round,$(ECO_ROUNDS),$(eval $(ECO_DIR)/round_$(round).stamp: $(call eco_input,$(round)).stamp))
+
+# A round: the repair on the routed database, the extraction of its DEF and its timing on those parasitics
+$(ECO_DIR)/round_%.stamp: FORCE
+	@$(STAMP) $@ $(ECO_DIR)/round_$*/round.log $(call eco_start,$*) $(call eco_input,$*)/parasitics/slow.spef \
+		$(call eco_input,$*)/parasitics/fast.spef eco/round_$*.tcl $(ECO_SCRIPTS) \
+		-- '$(call eco_round_command,$*,$(call eco_start,$*),$(call eco_input,$*)/parasitics,$(ECO_DIR)/round_$*) \
+		&& $(call extract_command,$(ECO_DIR)/round_$*/$(TOP).def,$(ECO_DIR)/round_$*/parasitics) \
+		&& $(call eco_timing_command,$(ECO_DIR)/round_$*,$(call eco_last_flag,$*))'
+	@cat $(ECO_DIR)/round_$*/reports/round.rpt
+
+$(ECO_DIR)/round_%_gds.stamp: $(ECO_DIR)/round_%.stamp FORCE
+	@$(STAMP) $@ $(ECO_DIR)/round_$*/gds.log $(ECO_DIR)/round_$*/$(TOP).def scripts/merge_gds.py \
+		-- '$(call eco_gds_command,$(ECO_DIR)/round_$*/$(TOP).def,$(ECO_DIR)/round_$*/$(TOP).gds)'
+
+# Cells touched in each round and in all, against the limits, and the frozen set against the base
+$(ECO_DIR)/report.stamp: eco FORCE
+	@$(STAMP) $@ $(ECO_DIR)/report.log $(ECO_BASE)/7_route.def $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round_$(round)/$(TOP).def) \
+		scripts/eco_report.py eco/eco.mk -- '$(call eco_report_command,$(ECO_ROUND_DEFS),$(ECO_DIR)/eco_report.rpt)'
+	@cat $(ECO_DIR)/eco_report.rpt
+
+# The report must fail on each bad case made from the last round, and pass on the rounds
+eco_selftest_case = echo "eco-report-selftest: case $(1)" \
+	&& sed -f tests/cases/eco/$(1).sed $(ECO_LAST)/$(TOP).def >$(ECO_DIR)/selftest/$(1).def \
+	&& if $(call eco_report_command,$(1)=$(ECO_DIR)/selftest/$(1).def,$(ECO_DIR)/selftest/$(1).rpt) \
+		>$(ECO_DIR)/selftest/$(1).log 2>&1; then echo "eco-report-selftest: $(1) passed" >&2; exit 1; fi \
+	&& grep -m 1 '$(2)' $(ECO_DIR)/selftest/$(1).log && rm $(ECO_DIR)/selftest/$(1).def
+
+eco-report-selftest: eco
+	@mkdir -p $(ECO_DIR)/selftest
+	@$(call eco_selftest_case,moved_flop,FAIL moved_flop: flip-flop .* changed)
+	@$(call eco_selftest_case,resized_clock_buffer,FAIL resized_clock_buffer: clock tree cell .* changed)
+	@$(call eco_selftest_case,shifted_pin,FAIL shifted_pin: pin .* differs)
+	@$(call eco_selftest_case,narrowed_strap,FAIL narrowed_strap: power grid of .* differs)
+	@$(call eco_selftest_case,resized_inverters,FAIL resized_inverters touches .* over)
+	@$(call eco_report_command,$(ECO_ROUND_DEFS),$(ECO_DIR)/selftest/rounds.rpt) >$(ECO_DIR)/selftest/rounds.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/selftest/rounds.log; echo "eco-report-selftest: the rounds failed" >&2; exit 1; }
+	@echo "eco-report-selftest: 5 bad cases failed, the rounds passed"
+
+$(BUILD_DIR)/eco_equivalence.stamp: $(ECO_LAST).stamp FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/eco_equivalence.log $(ECO_LAST)/$(TOP).v $(RTL_LIST) $(RTL_FILES) tools/eco.mk \
+		$(EQUIV_JOB) scripts/remove_port.py -- '$(call eco_equiv_command,$(ECO_LAST)/$(TOP).v)'
+	@tail -1 $(BUILD_DIR)/eco_equivalence.log
