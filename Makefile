@@ -5,6 +5,7 @@ RTL_LIST ?= rtl/dde.f
 BUILD_DIR ?= build
 SYNTH_DIR ?= $(BUILD_DIR)/synth
 FLOW_DIR ?= $(BUILD_DIR)/flow
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 THREADS := 8
 SYNTH_CLK_PIX_PERIOD ?= 6.176
 SYNTH_EFFORT ?= medium
@@ -56,7 +57,7 @@ equivalence: $(BUILD_DIR)/equivalence.stamp
 image: $(FLOW_DIR)/image.stamp
 image-routed: $(FLOW_DIR)/image_routed.stamp
 gds: $(FLOW_DIR)/gds.stamp
-views: $(BUILD_DIR)/views.stamp
+views: $(HANDOFF_DIR)/base.stamp $(HANDOFF_DIR)/eco.stamp
 flow-ci: route-report check-floorplan check-route
 ci: bench-signoff flow-ci check-floorplan-selftest check-route-selftest check-clock-selftest early equivalence xcheck-selftest \
 	scan-check-selftest
@@ -130,11 +131,22 @@ $(FLOW_DIR)/image_routed.stamp: $(FLOW_DIR)/route.stamp FORCE
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/route.stamp FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/gds.log $(FLOW_DIR)/7_route.def scripts/merge_gds.py -- '$(GDS_COMMAND)'
 
-# Hand-off views, the timing view of each corner written in a session of its own
-$(BUILD_DIR)/views.stamp: $(FLOW_DIR)/extract.stamp FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/views.log $(FLOW_DIR)/7_route.odb flow/views.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
-		-- '$(call views_command,) && $(call views_command,slow) && $(call views_command,fast)'
-	@ls -l $(BUILD_DIR)/handoff
+# Hand-off views of one revision, the timing view of each corner written in a session of its own.
+# $(1): database, $(2): SPEF folder, $(3): views folder, $(4): clk_pix period, $(5): GDS
+views_all = $(call views_command,all,,$(1),$(2),$(3),$(4)) && $(call views_command,sdc_shift,,$(1),$(2),$(3),$(4)) \
+	$(foreach corner,slow typ fast,&& $(call views_command,lib,$(corner),$(1),$(2),$(3),$(4))) && cp $(5) $(3)/$(TOP).gds
+
+$(HANDOFF_DIR)/base.stamp: $(FLOW_DIR)/extract.stamp $(FLOW_DIR)/gds.stamp FORCE
+	@$(STAMP) $@ $(HANDOFF_DIR)/base.log $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/parasitics/slow.spef $(FLOW_DIR)/$(TOP).gds \
+		flow/views.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
+		-- '$(call views_all,$(FLOW_DIR)/7_route.odb,$(FLOW_DIR)/parasitics,$(HANDOFF_DIR)/base,6.430,$(FLOW_DIR)/$(TOP).gds)'
+	@ls -l $(HANDOFF_DIR)/base
+
+$(HANDOFF_DIR)/eco.stamp: $(ECO_LAST).stamp $(ECO_LAST)_gds.stamp FORCE
+	@$(STAMP) $@ $(HANDOFF_DIR)/eco.log $(ECO_LAST)/$(TOP).odb $(ECO_LAST)/parasitics/slow.spef $(ECO_LAST)/$(TOP).gds \
+		flow/views.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
+		-- '$(call views_all,$(ECO_LAST)/$(TOP).odb,$(ECO_LAST)/parasitics,$(HANDOFF_DIR)/eco,6.176,$(ECO_LAST)/$(TOP).gds)'
+	@ls -l $(HANDOFF_DIR)/eco
 
 check-floorplan: $(FLOW_DIR)/place.stamp
 	$(call check_command,$(FLOW_DIR)/3_scan.def,$(FLOW_DIR)/4_place.def,)
@@ -192,9 +204,17 @@ check-route-selftest: $(FLOW_DIR)/route_report.stamp
 	python3 scripts/check_route.py --pending signoff/pending $(ROUTE_SUMMARIES)
 	@echo "check-route-selftest: 2 bad cases failed, the routed design passed"
 
-# Full sign-off of the routed design
+# Full sign-off of both revisions with the project's own checks. The routed reports hold the clock report and
+# the count of instances on paths failing at the ECO period. Only SIGNOFF PASS passes: an open item fails too.
+SIGNOFF_FLAGS ?=
+signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) >$(BUILD_DIR)/signoff_$(1).log 2>&1; status=$$?; \
+	tail -45 $(BUILD_DIR)/signoff_$(1).log; test $$status -eq 0 && grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff_$(1).log
+
 signoff: $(FLOW_DIR)/route_report.stamp $(FLOW_DIR)/gds.stamp
-	signoff run signoff/$(TOP).toml
+	$(MAKE) check-floorplan check-route xcheck scan-check
+	@$(call signoff_run,$(TOP))
+	$(MAKE) eco eco-report eco-equivalence eco-gds
+	@$(call signoff_run,$(TOP)_eco)
 
 early: $(FLOW_DIR)/place.stamp
 	@test -f signoff/$(TOP).toml || { echo "early: signoff/$(TOP).toml is missing" >&2; exit 1; }

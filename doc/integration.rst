@@ -1,0 +1,164 @@
+Integration notes
+=================
+
+The difference engine ``dde`` is one hardened block of 2,567.52 by
+1,712.34 um in IHP SG13G2. The image ASIC carries four copies, one for each
+2,048-column quarter of the sensor line. This note gives what you need to
+place, power, clock and test a copy at the chip level. The ports and their
+behaviour are specified in the interface document (Ports, Register port,
+Resets).
+
+Revisions and views
+-------------------
+
+Two revisions ship. They have the same RTL, netlist function, floorplan,
+macros, pins, power grid, flip-flops and clock tree, so they are
+interchangeable at the chip level. They differ in the pixel clock that they
+are signed off at and in the cells that the timing ECO resized, added or
+moved.
+
+==========  ===========================  ==========================================
+revision    ``clk_pix``                  views (``make views``)
+==========  ===========================  ==========================================
+base        6.430 ns (155.5 MHz)         ``build/handoff/base``
+ECO         6.176 ns (161.9 MHz)         ``build/handoff/eco``
+==========  ===========================  ==========================================
+
+Each folder holds the same set of views:
+
+==========================  ===================================================
+file                        content
+==========================  ===================================================
+``dde.gds``                 layout, standard cells and SRAMs merged
+``dde.lef``                 abstract: outline, pins, obstructions
+``dde_slow.lib``            timing view at slow, 1.08 V, 125 C
+``dde_typ.lib``             timing view at typical, 1.20 V, 25 C
+``dde_fast.lib``            timing view at fast, 1.32 V, -40 C
+``dde.v``                   routed netlist, fillers left out
+``dde_slow.spef`` (and      parasitics of the routed layout for each corner
+``_typ``, ``_fast``)
+``dde_func.sdc``            constraints of functional mode
+``dde_shift.sdc``           constraints of scan shift
+==========================  ===================================================
+
+The views were timed as sign-off times the block: the layout is extracted
+with the kit's nominal rules, and the slow corner takes 12% more wire
+capacitance, the fast corner 12% less and the typical corner none. The SRAM
+model at the fast corner is characterized at -55 C. Each timing view is
+written in a session with its corner alone. The SDC files leave out the
+drivers of the ports, since your drivers replace them.
+
+Pins
+----
+
+Every signal pin is on Metal3 (west and east edges) or Metal2 (north edge).
+No pin is on the south edge.
+
+===================================  ======  ==================================
+interface                            edge    stretch (um from the south or west)
+===================================  ======  ==================================
+``ref_l_*`` (98 pins)                west    173.3 to 707.4
+``test_*`` (98 pins)                 west    746.8 to 843.5
+``clk_pix``, ``rst_pix_n``           west    853.2 to 862.9
+``ref_r_*`` (98 pins)                west    1,008.5 to 1,539.2
+``diff_data``, ``diff_valid``        east    741.9 to 974.2, 2.06 um apart
+``scan_*`` (36 pins)                 north   52.0 to 306.6
+``clk_reg``, ``rst_reg_n``,          north   2,260.4 to 2,515.5
+``reg_*`` (77 pins)
+===================================  ======  ==================================
+
+The pixel inputs face the alignment block, which must abut the west edge,
+and the difference bus faces east towards the defect merger. The pin
+positions are fixed for both revisions.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, 2.2 um wide at a pitch of
+75.6 um for each net, over the full height of the block. Each strap is a pin
+over its whole length. Connect ``VDD`` and ``VSS`` from the chip's TopMetal2
+grid with vias wherever your straps cross the block's. TopMetal2 is left to
+the chip. The block's signals use Metal1 to Metal5, and its grid uses
+Metal1, Metal5 and TopMetal1.
+
+The static drop was signed off with the chip's TopMetal2 taken as pairs of
+horizontal straps at a pitch of 151.2 um, ``VDD`` at 37.8 um above the
+block's south edge and ``VSS`` 75.6 um above each ``VDD`` strap, which gives
+about 390 feed points for each net. With a chip grid of that pitch or finer
+the block's own drop stays at the signed-off figure or below, and the chip's
+drop adds to it.
+
+Fill
+----
+
+The rows are filled with filler cells (no decap cells). The block carries
+no metal fill, and layer density is not checked at the block level. Metal
+fill and density are left to the chip.
+
+Clocks
+------
+
+==========  ===========  ============  ===============================
+clock       functional   scan shift    insertion delay (base, slow)
+==========  ===========  ============  ===============================
+``clk_pix`` 6.430 ns     40 ns         2.27 ns
+            (base),
+            6.176 ns
+            (ECO)
+``clk_reg`` 40 ns        40 ns         0.98 ns
+==========  ===========  ============  ===============================
+
+The two clocks are asynchronous to each other. The port budgets below count
+from the mean clock arrival at the block's own registers, which is the
+insertion delay above after the clock pin. Balance the chip's clock tree so
+that the registers of the alignment block, the defect merger and the
+register host are clocked at that same time. The SRAM clocks lead the register clocks inside the
+block by 0.70 to 0.90 ns at the slow corner, which is internal to the block.
+
+Resets
+------
+
+Both resets are active low, asynchronous in assertion and released through
+a two-stage synchronizer of their own clock. Both clocks must run while
+either reset is low.
+
+==============  ===================================================
+reset           minimum length
+==============  ===================================================
+``rst_reg_n``   4 ``clk_reg`` cycles (160 ns)
+``rst_pix_n``   160 ns (4 ``clk_reg`` cycles, 25 ``clk_pix`` cycles)
+==============  ===================================================
+
+After a pixel reset the settings must be applied again. The interface
+document states what each reset alone does and what the other domain sees.
+
+Scan
+----
+
+Full scan has 17 chains of ``sg13g2_sdfrbpq`` flip-flops, 14,815 in all.
+Chains 0 to 15 hold 902 to 905 flip-flops each on ``clk_pix``, and chain 16
+holds 372 on ``clk_reg``. No chain mixes clocks, so no lockup latch is
+needed. Connect ``scan_in[i]`` and ``scan_out[i]`` to the chip's scan
+controller or concatenate chains of one clock at the chip level.
+
+In scan shift, hold ``scan_en`` and ``scan_mode`` at 1 and run both clocks at
+40 ns. ``scan_mode`` holds the internal resets off and the SRAMs idle. In
+functional mode both must be 0. The scan ports are timed with 2 ns of input
+and output delay in both modes.
+
+Port budgets
+------------
+
+Every port is timed with a driver of ``sg13g2_buf_4`` and a load of 10 fF,
+and every minimum input and output delay is 0 ns.
+
+==================================  ============  ====================
+ports                               clock         budget
+==================================  ============  ====================
+``ref_*``, ``test_*``               ``clk_pix``   input 2.5 ns
+``diff_*``                          ``clk_pix``   output 3.1 ns
+``reg_*``                           ``clk_reg``   input and output 18 ns
+``scan_*``                          both          input and output 2 ns
+==================================  ============  ====================
+
+The same figures hold in functional and shift mode and in both revisions.
