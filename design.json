@@ -63,7 +63,8 @@
    "+test=cdc_drift",
    "+test=errors",
    "+test=edges",
-   "+test=clamps"
+   "+test=clamps",
+   "+test=reset_cuts +verilator+rand+reset+2"
   ],
   "timescale": "1ns/1ps"
  },

@@ -55,6 +55,13 @@ at edge 0 is on ``diff_data`` from edge 14, with ``diff_valid`` high, and
 outputs leave in the order of their test beats. Lane ``k`` of each output
 beat belongs to lane ``k`` of the test beat 14 cycles before.
 
+Every output of a line is interpolated with one pair of offsets for each
+reference, those that the last update slot before the line's start-of-line
+left, and they stay fixed until the line has ended. A pixel reset clears
+the offsets even when it cuts a slot or the weight loads that follow it, so
+the first outputs after the reset use the offsets of the slots after the
+release.
+
 Register port
 -------------
 
@@ -71,7 +78,9 @@ The port is a four-phase handshake synchronous to ``clk_reg``:
 ``reg_ack`` never waits for the pixel domain, so every access takes two
 ``clk_reg`` cycles plus your own. A request raised while the register domain
 is in reset, or in the first two cycles after ``rst_reg_n`` rises, waits and
-is served when the reset synchronizer releases.
+is served when the reset synchronizer releases: ``reg_ack`` of a request
+that is high when ``rst_reg_n`` rises comes on the third rising edge of
+``clk_reg`` after the rise.
 
 An unmapped address reads as zero, and a write to it is acknowledged and
 ignored. Writes to read-only registers and to reserved bits are ignored,
@@ -230,9 +239,13 @@ dropped or staged whole after the release, and the first snapshot after
 Errors seen during a register reset appear in STATUS after the release.
 
 A set that was staged before a register reset still applies at the next
-slot, although APPLY_PENDING reads 0 after the reset. An access whose
+slot, although APPLY_PENDING reads 0 after the reset. An apply acknowledged
+while a falling ``rst_reg_n`` is still in its synchronizer may be staged
+whole or dropped. Either way APPLY_PENDING and LOAD_PENDING read 0 after
+the release until the next apply write is acknowledged. An access whose
 request is still held when ``rst_reg_n`` releases is served again after
 the release, so a host that resets the register domain in mid-access must
 drop ``reg_req`` first if the access must not repeat. After a pixel
 reset you must apply the settings again, since the active set returns to
-the defaults.
+the defaults. When both resets are low together, whether STATUS.PIX_RESET
+is set after the releases is free, so clear it before you rely on it.

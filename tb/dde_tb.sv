@@ -197,13 +197,32 @@ package dde_check_pkg;
       return count;
     endfunction
 
+    // Slots whose snapshot no pixel reset can have cut, as in history_start
+    function int kept_slots_between(longint from_ps, longint to_ps);
+      int count;
+      count = 0;
+      if (candidates.size() == 0) return 0;
+      foreach (candidates[0].history[i])
+        if (candidates[0].history[i].slot && candidates[0].history[i].time_ps > from_ps &&
+            candidates[0].history[i].time_ps <= to_ps) begin
+          bit cut;
+          cut = 0;
+          for (int j = i + 1; j < candidates[0].history.size(); j++)
+            if (!candidates[0].history[j].slot && candidates[0].history[j].time_ps <=
+                candidates[0].history[i].time_ps + SNAPSHOT_LAG_PS)
+              cut = 1;
+          if (!cut) count++;
+        end
+      return count;
+    endfunction
+
     function void check_drift_count(logic [31:0] value, longint t_ps);
       int delta, most, least;
       if (value[31:16] != 0) fail($sformatf("DRIFT_COUNT reserved bits %h", value));
       if (drift_count_known && last_drift_count_ps > reg_reset_release_ps) begin
         delta = int'((value[15:0] - last_drift_count[15:0]) & 16'hFFFF);
         most = slots_between(last_drift_count_ps - SNAPSHOT_LAG_PS, t_ps);
-        least = slots_between(last_drift_count_ps, t_ps - SNAPSHOT_LAG_PS);
+        least = kept_slots_between(last_drift_count_ps, t_ps - SNAPSHOT_LAG_PS);
         if (delta > most || delta < least)
           fail($sformatf("DRIFT_COUNT moved by %0d, the model made %0d to %0d slots", delta,
                          least, most));
@@ -593,6 +612,7 @@ module dde_tb;
   int apply_acks;
   event apply_ack_event;
   longint last_apply_ack_ps;
+  settings_t applied_sets[$];
   logic [31:0] reg_results[int];
   longint reg_ack_times[int];
 
@@ -667,7 +687,11 @@ module dde_tb;
 
         // hand an apply to the models on the acknowledging edge itself
         if (request.is_apply) begin
+          applied_sets.push_back(shadow_set());
           board.fork_apply(shadow_set(), request.load, ack_ps);
+
+          // rst_reg_n is already low at the port, and its synchronizer can still cut this apply
+          if (reg_resetting) board.fork_register_reset(ack_ps);
           last_apply_ack_ps = ack_ps;
           apply_acks++;
           ->apply_ack_event;
@@ -850,6 +874,11 @@ module dde_tb;
 
   // Resets
 
+  // Shortest rst_pix_n that the interface allows, 160 ns in whole clk_pix cycles
+  function automatic int pixel_reset_minimum();
+    return int'($ceil(160.0 / pix_period));
+  endfunction
+
   task automatic pixel_reset(input int cycles);
     @(negedge clk_pix);
     rst_pix_n = 0;
@@ -921,6 +950,7 @@ module dde_tb;
     int test_sol_at;
     int test_blank_at;
     int test_blank_length;
+    int test_shift;
     bit refs_on;
   } line_t;
 
@@ -936,6 +966,7 @@ module dde_tb;
     cfg.test_sol_at = -1;
     cfg.test_blank_at = -1;
     cfg.test_blank_length = 0;
+    cfg.test_shift = 0;
     cfg.refs_on = 1;
     return cfg;
   endfunction
@@ -1044,6 +1075,14 @@ module dde_tb;
     test_data = random_word();
   endfunction
 
+  // Drive test beat `index` of the line in the current cycle, if the line has it
+  function automatic void drive_shifted_test(int index, int beats);
+    if (index < 0 || index >= beats || index > 255) return;
+    test_valid = 1;
+    test_sol = (index == 0);
+    for (int k = 0; k < LANES; k++) test_data[12*k +: 12] = line_test[k][index];
+  endfunction
+
   task automatic idle_cycles(input int cycles);
     line_t cfg;
     cfg = normal_line(0);
@@ -1084,6 +1123,15 @@ module dde_tb;
       beat = 0;
       gap_left = cfg.gap_length;
       if (cfg.beats > 0) drv_position = 0;
+
+      // lead the references by the first beats of an early test stream
+      for (int lead = cfg.test_shift; lead < 0; lead++) begin
+        @(negedge clk_pix);
+        drive_idle();
+        drv_position++;
+        drive_shifted_test(lead - cfg.test_shift, cfg.beats);
+      end
+
       while (beat < cfg.beats) begin
         @(negedge clk_pix);
         drive_idle();
@@ -1105,10 +1153,12 @@ module dde_tb;
             test_data[12*k +: 12] = line_test[k][beat];
           end
         end
-        if (cfg.test_on) begin
+        if (cfg.test_on && cfg.test_shift == 0) begin
           test_valid = 1;
           test_sol = (beat == 0) || (beat == cfg.test_sol_at);
         end
+        if (cfg.test_on && cfg.test_shift != 0)
+          drive_shifted_test(beat - cfg.test_shift, cfg.beats);
         if (beat == 255) begin
           last_beat_ps = now_ps() + longint'(pix_period * 500.0);
           slot_ps = last_beat_ps + longint'(pix_period * 1000.0 * SLOT_DELAY);
@@ -1119,6 +1169,8 @@ module dde_tb;
         @(negedge clk_pix);
         drive_idle();
         drv_position++;
+        if (cfg.test_on && cfg.test_shift > 0)
+          drive_shifted_test(cfg.beats + i - cfg.test_shift, cfg.beats);
         if (cfg.test_blank_at >= 0 && i >= cfg.test_blank_at &&
             i < cfg.test_blank_at + cfg.test_blank_length) begin
           test_valid = 1;
@@ -1162,8 +1214,8 @@ module dde_tb;
     board.candidates.push_back(first);
   endtask
 
-  // Hold both resets, release the pixel side first so that STATUS starts at zero
-  task automatic start_bench();
+  // Stimulus, scene and model state that every run starts from
+  task automatic bench_defaults();
     rst_pix_n = 0;
     rst_reg_n = 0;
     reg_resetting = 1;
@@ -1183,6 +1235,11 @@ module dde_tb;
     scene_waves(500.0);
     for (int r = 0; r < 2; r++) scene_shift(r, 0.0, 0.0, 0.0, 0.0);
     start_models();
+  endtask
+
+  // Hold both resets, release the pixel side first so that STATUS starts at zero
+  task automatic start_bench();
+    bench_defaults();
     repeat (8) @(negedge clk_reg);
     @(negedge clk_pix);
     rst_pix_n = 1;

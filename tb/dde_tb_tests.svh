@@ -820,6 +820,36 @@
     send_lines(2, 1);
     expect_and_clear(32'h0200, "extra test start-of-line");
 
+    // test stream out of step with the references at both ends of a line
+    begin
+      int shifts[3];
+      shifts = '{1, 2, -1};
+      foreach (shifts[i]) begin
+        string what;
+        what = $sformatf("test stream %0d cycles late", shifts[i]);
+        if (shifts[i] == 1) what = "test stream 1 cycle late";
+        if (shifts[i] == -1) what = "test stream 1 cycle early";
+        $display("errors: %s", what);
+        cfg = normal_line(1);
+        cfg.test_shift = shifts[i];
+        send_line(cfg);
+        send_lines(2, 1);
+        expect_and_clear(32'h0200, what);
+      end
+    end
+    $display("errors: test start-of-line on the last beat, test valid right after it");
+    cfg = normal_line(1);
+    cfg.test_sol_at = 255;
+    send_line(cfg);
+    send_lines(2, 1);
+    expect_and_clear(32'h0200, "test start-of-line on beat 255");
+    cfg = normal_line(1);
+    cfg.test_blank_at = 0;
+    cfg.test_blank_length = 1;
+    send_line(cfg);
+    send_lines(2, 1);
+    expect_and_clear(32'h0200, "test valid on the cycle after beat 255");
+
     // DR-3 release points
     release_at(0);
     release_at(1);
@@ -1007,8 +1037,301 @@
     expect_errors_clean();
   endtask
 
+  // Minimum resets from the start state, and resets that cut a settings transfer
+
+  localparam longint REG_PS = longint'(REG_PERIOD * 1000.0);
+
+  // Raise an access in the cycle that rst_reg_n rises; it waits for the two synchronizer edges
+  task automatic access_after_register_reset(input bit write, input logic [7:0] addr,
+                                             input logic [31:0] wdata, output logic [31:0] value);
+    longint ack_ps, delay_ps;
+    reg_access(write, addr, wdata, value, ack_ps, 1);
+    delay_ps = ack_ps - board.reg_reset_release_ps;
+    if (delay_ps < 2 * REG_PS || delay_ps > 3 * REG_PS)
+      fail($sformatf("access to %h raised as rst_reg_n rose was acknowledged after %0d ps", addr,
+                     delay_ps));
+  endtask
+
+  // Release rst_pix_n in the cycle that drives beat 0 of the next lines
+  task automatic pixel_reset_before_lines(input int lines);
+    @(negedge clk_pix);
+    rst_pix_n = 0;
+    repeat (pixel_reset_minimum() - 1) @(negedge clk_pix);
+    fork
+      send_lines(lines, 1);
+      begin
+        @(negedge clk_pix);
+        rst_pix_n = 1;
+      end
+    join
+  endtask
+
+  // Both resets held for their minimum length from the start state
+  task automatic start_minimum();
+    logic [31:0] value;
+    bench_defaults();
+    $display("start: both resets at their minimum length, then an ID read and a start-of-line");
+    fork
+      begin
+        repeat (pixel_reset_minimum() - 1) @(negedge clk_pix);
+        fork
+          send_line(normal_line(1));
+          begin
+            @(negedge clk_pix);
+            rst_pix_n = 1;
+            checking = 1;
+          end
+        join
+      end
+      begin
+        repeat (4) @(negedge clk_reg);
+        register_reset_release();
+        access_after_register_reset(0, ADDR_ID, 0, value);
+        if (value !== (32'hDDE0_0000 | LANES))
+          fail($sformatf("ID reads %h after the first resets", value));
+      end
+    join
+
+    // which domain left reset first decides PIX_RESET, so clear it before any check
+    clear_status(32'h8000);
+  endtask
+
+  // The active set must be the one before the trial or one that the trial applied, and the
+  // outputs must have told which
+  task automatic check_trial_set(input settings_t previous, input string what);
+    string outcome;
+    if (board.candidates.size() != 1) begin
+      fail($sformatf("%s: the outputs leave %0d sets open", what, board.candidates.size()));
+      return;
+    end
+    outcome = "";
+    if (board.candidates[0].active == previous) outcome = "old set";
+    foreach (applied_sets[i])
+      if (outcome == "" && board.candidates[0].active == applied_sets[i])
+        outcome = $sformatf("applied set %0d of %0d", i + 1, applied_sets.size());
+    if (outcome == "")
+      fail($sformatf("%s: the active set is neither the old one nor an applied one", what));
+    $display("  %s: %s", what, outcome);
+  endtask
+
+  task automatic expect_pixel_reset_seen();
+    logic [31:0] value;
+    wait_ps(now_ps() + SNAPSHOT_LAG_PS);
+    read_status(value);
+    if (!value[15]) fail($sformatf("STATUS.PIX_RESET clear after a minimum rst_pix_n (%h)", value));
+    clear_status(32'h8000);
+  endtask
+
+  task automatic test_reset_cuts();
+    logic [31:0] value, unused;
+    longint ack_ps, unused_ps, cut_slot_ps;
+    watchdog_ns = 2_000_000;
+    scene_waves(600.0);
+    scene_shift(0, 0.4, -0.3, 0.0, 0.0);
+    scene_shift(1, -0.35, 0.45, 0.0, 0.0);
+    defect_rate = 20;
+    defect_size = 200;
+    program_working_set(128, 6);
+    send_lines(1, 0);
+    send_lines(3, 1);
+    read_drift_now();
+    check_status_now();
+
+    $display("reset_cuts: rst_pix_n alone at beat 100, register port busy");
+    fork
+      send_lines(3, 1);
+      begin
+        wait_position(ref_line, 100);
+        fork
+          pixel_reset(pixel_reset_minimum());
+          begin
+            check_register(ADDR_THRESH);
+            read_drift_now();
+          end
+        join
+        check_register(ADDR_GAIN);
+        expect_pixel_reset_seen();
+      end
+    join
+    program_working_set(128, 6);
+    send_lines(3, 1);
+
+    $display("reset_cuts: rst_pix_n alone in the blanking, start-of-line in the first cycle after");
+    fork
+      pixel_reset_before_lines(4);
+      begin
+        wait_ps(now_ps() + 400_000);
+        program_working_set(128, 6);
+      end
+    join
+    require(board.candidates[0].primed, "no primed line after the hidden start-of-line");
+    expect_pixel_reset_seen();
+
+    $display("reset_cuts: rst_reg_n alone at beat 60, read in the first cycle after");
+    fork
+      send_lines(2, 1);
+      begin
+        wait_position(ref_line, 60);
+        @(negedge clk_reg);
+        register_reset_assert();
+        repeat (4) @(negedge clk_reg);
+        register_reset_release();
+        access_after_register_reset(0, ADDR_THRESH, 0, value);
+        if (value !== 32'h0100_0100) fail($sformatf("THRESH %h after rst_reg_n", value));
+        for (int a = 0; a < 20; a++) check_register(a[7:0]);
+      end
+    join
+    check_status_now();
+
+    $display("reset_cuts: both resets at beat 200, write in the first cycle after");
+    program_working_set(128, 6);
+    send_lines(2, 1);
+    fork
+      send_lines(4, 1);
+      begin
+        wait_position(ref_line, 200);
+        @(negedge clk_reg);
+        fork
+          pixel_reset(pixel_reset_minimum());
+          begin
+            register_reset_assert();
+            repeat (4) @(negedge clk_reg);
+            register_reset_release();
+            access_after_register_reset(1, ADDR_THRESH, thresh_word(150, 160), unused);
+            check_register(ADDR_THRESH);
+          end
+        join
+        clear_status(32'h8000);
+        program_working_set(128, 6);
+      end
+    join
+    read_drift_now();
+    check_status_now();
+
+    // rst_reg_n falls `offset` cycles after a falling clk_reg edge and the request rises one
+    // cycle after it, so offset 0 lets the synchronized reset meet the acknowledging edge and
+    // offset 1 the edge that starts the transfer.
+    $display("reset_cuts: rst_reg_n at each clk_reg edge of a settings transfer");
+    for (int trial = 0; trial < 23; trial++) begin
+      settings_t previous;
+      bit twice;
+      int offset;
+      twice = (trial >= 9);
+      offset = twice ? trial - 9 : trial;
+      previous = board.candidates[0].active;
+      program_trial_set(trial + 1);
+      applied_sets.delete();
+      fork
+        send_lines(2, 1);
+        begin
+          wait_position(ref_line, 30);
+          @(negedge clk_reg);
+          fork
+            begin
+              @(negedge clk_reg);
+              reg_access(1, ADDR_CTRL, 32'h3, unused, ack_ps, 1, 1, 1);
+              if (twice) begin
+                reg_store(ADDR_THRESH, thresh_word(70 + 11 * trial, 230 - 7 * trial));
+                apply(0);
+              end
+            end
+            begin
+              repeat (offset) @(negedge clk_reg);
+              register_reset_assert();
+              repeat (4) @(negedge clk_reg);
+              register_reset_release();
+
+              // at offset 0 the read waits behind the apply that the release serves again
+              if (twice || offset == 0) reg_access(0, ADDR_STATUS, 0, value, unused_ps, 1);
+              else access_after_register_reset(0, ADDR_STATUS, 0, value);
+
+              // nothing is pending after the reset but an apply served after it
+              if (!twice)
+                for (int read = 0; read < 3; read++) begin
+                  if (value[1:0] != {2{ack_ps > board.reg_reset_release_ps}})
+                    fail($sformatf("STATUS %h after rst_reg_n met an apply at offset %0d", value,
+                                   offset));
+                  reg_read(ADDR_STATUS, value, unused_ps);
+                end
+            end
+          join
+        end
+      join
+      check_trial_set(previous, $sformatf("rst_reg_n trial %0d, %0s, offset %0d", trial,
+                                        twice ? "two applies" : "one apply", offset));
+      read_drift_now();
+      check_status_now();
+    end
+
+    $display("reset_cuts: rst_pix_n at each clk_pix edge of a settings transfer");
+    for (int trial = 0; trial < 41; trial++) begin
+      program_trial_set(trial + 40);
+      applied_sets.delete();
+      fork
+        send_lines(4, 1);
+        begin
+          wait_position(ref_line, 30);
+          @(negedge clk_reg);
+          fork
+            begin
+              @(negedge clk_reg);
+              reg_access(1, ADDR_CTRL, 32'h3, unused, ack_ps, 1, 1, 1);
+            end
+            begin
+              @(negedge clk_reg);
+              repeat (trial) @(negedge clk_pix);
+              pixel_reset(pixel_reset_minimum());
+            end
+          join
+        end
+      join
+      check_trial_set(default_settings(), $sformatf("rst_pix_n trial %0d, %0d ps after the apply",
+                                                    trial, board.candidates[0].reset_assert_ps -
+                                                    last_apply_ack_ps));
+      expect_pixel_reset_seen();
+      read_drift_now();
+    end
+
+    // The synchronized reset takes effect after edge S - 1 to S + 6 of slot S, so it cancels the
+    // slot or cuts the weight table, the distribution or the lane weight registers. The lanes
+    // must then take zero offsets at the next slot.
+    $display("reset_cuts: rst_pix_n at each edge from the slot to the lane weight load");
+    for (int trial = 0; trial < 8; trial++) begin
+      program_set(thresh_word(110, 130), 0, 0, 0, 32'hF);
+      apply(0);
+      send_lines(2, 1);
+      load_offsets(0.3 + 0.08 * trial, -0.6 + 0.1 * trial, -0.5 + 0.07 * trial,
+                   0.55 - 0.09 * trial);
+      send_lines(1, 1);
+      fork
+        send_lines(2, 1);
+        begin
+          wait_position(ref_line, 30);
+          load_offsets(-0.7 + 0.1 * trial, 0.6 - 0.05 * trial, 0.65 - 0.1 * trial,
+                       -0.45 + 0.06 * trial);
+          wait_position(ref_line, 257);
+          cut_slot_ps = slot_ps;
+          wait_pixel_ps(cut_slot_ps + longint'((trial - 4) * pix_period * 1000.0));
+          pixel_reset(pixel_reset_minimum());
+        end
+      join
+      $display("  trial %0d: first edge in reset %0d edges after the slot", trial,
+               longint'(real'(board.candidates[0].reset_assert_ps - cut_slot_ps) /
+                        (pix_period * 1000.0)));
+      expect_pixel_reset_seen();
+      read_drift_now();
+    end
+    program_set(thresh_word(110, 130), 0, 0, 0, 32'hF);
+    apply(0);
+    send_lines(3, 1);
+    drain();
+    read_drift_now();
+    expect_errors_clean();
+  endtask
+
   task automatic run_test(input string name);
-    start_bench();
+    if (name == "reset_cuts") start_minimum();
+    else start_bench();
     $display("run %s, seed %0d, clk_pix %0.3f ns", name, seed, pix_period);
     case (name)
       "workload": test_workload();
@@ -1021,6 +1344,7 @@
       "errors": test_errors();
       "edges": test_edges();
       "clamps": test_clamps();
+      "reset_cuts": test_reset_cuts();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
