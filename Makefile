@@ -210,15 +210,13 @@ SIGNOFF_FLAGS ?=
 signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) >$(BUILD_DIR)/signoff_$(1).log 2>&1; status=$$?; \
 	tail -45 $(BUILD_DIR)/signoff_$(1).log; test $$status -eq 0 && grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff_$(1).log
 
-# The two runs overlap, the ECO revision's started SIGNOFF_STAGGER_S later, so that their DRC decks, which
-# take most of the memory and an hour, run mostly apart.
-SIGNOFF_STAGGER_S ?= 1200
+# The two runs go one after the other: run side by side, 20 minutes apart, the machine ran out of memory
+# while both ran their decks, and the ECO run was killed.
 signoff: $(FLOW_DIR)/route_report.stamp $(FLOW_DIR)/gds.stamp
 	$(MAKE) check-floorplan check-route xcheck scan-check
+	@$(call signoff_run,$(TOP))
 	$(MAKE) eco eco-report eco-equivalence eco-gds
-	@( $(call signoff_run,$(TOP)) ) & base=$$!; sleep $(SIGNOFF_STAGGER_S); \
-		( $(call signoff_run,$(TOP)_eco) ); eco=$$?; wait $$base; base_status=$$?; \
-		echo "signoff: $(TOP) exit $$base_status, $(TOP)_eco exit $$eco"; test $$base_status -eq 0 -a $$eco -eq 0
+	@$(call signoff_run,$(TOP)_eco)
 
 early: $(FLOW_DIR)/place.stamp
 	@test -f signoff/$(TOP).toml || { echo "early: signoff/$(TOP).toml is missing" >&2; exit 1; }

@@ -68,8 +68,11 @@ bench run (``+test=...``) or the flow run that covers the case.
      - medium
      - The held copies are load-only registers that no reset clears, and a
        transfer is applied whole or not at all.
-     - ``cdc``: each reset in each cycle of a settings transfer and of a
-       drift transfer.
+     - ``cdc_apply`` and ``cdc_drift``: each reset in each cycle of a
+       settings transfer and of a drift transfer. ``reset_cuts``, from a
+       random start state: ``rst_reg_n`` at every ``clk_reg`` edge and
+       ``rst_pix_n`` at every ``clk_pix`` edge of a settings transfer in
+       flight, each applied set the old or the new one, whole.
    * - DR-6
      - Scan ports constrained only in the shift mode leave the chain-end
        flip-flops as unconstrained endpoints in functional mode.

@@ -469,6 +469,12 @@ From the freeze on, every RTL change carries its reason from a report, a
 review finding or a failing test, and the bench's coverage and mutant runs
 stay in CI.
 
+The base revision signed off at commit dfd552a (route-12). From then on its
+RTL, netlist function, floorplan, macros, pins, power grid, flip-flops and
+clock tree are frozen for the ECO revision, whose rounds may only resize,
+buffer, copy drivers and move cells, and ``make`` rebuilds exactly that
+database.
+
 The macros stand in four rows of three, centred in x, with their pin edges
 facing the logic.
 

@@ -1,16 +1,30 @@
 name,figure,value
 dde,bench_lane_pixels_per_cycle,1
 dde,bench_latency_cycles,14
-dde,cell_area_um2,1.9502e+06
+dde,cell_area_um2,1.95615e+06
 dde,core_area_um2,4.21279e+06
 dde,die_area_um2,4.39647e+06
-dde,excepted_endpoints,858
+dde,excepted_endpoints,854
 dde,exceptions,16
-dde,hold_slack_ns,0.078755
+dde,hold_slack_ns,0.091078
 dde,max_delays_ns,6
 dde,period_ns,6.43
-dde,power_mw,255.742
-dde,setup_slack_ns,0.106998
+dde,power_mw,252.967
+dde,setup_slack_ns,0.594879
 dde,synth_cells,108952
-dde,timed_endpoints,60882
-dde,wire_length_um,5.72134e+06
+dde,timed_endpoints,60880
+dde,wire_length_um,5.6722e+06
+dde_eco,bench_lane_pixels_per_cycle,1
+dde_eco,bench_latency_cycles,14
+dde_eco,cell_area_um2,1.95615e+06
+dde_eco,core_area_um2,4.21279e+06
+dde_eco,die_area_um2,4.39647e+06
+dde_eco,excepted_endpoints,854
+dde_eco,exceptions,16
+dde_eco,hold_slack_ns,0.091078
+dde_eco,max_delays_ns,6
+dde_eco,period_ns,6.176
+dde_eco,setup_slack_ns,0.340879
+dde_eco,synth_cells,108952
+dde_eco,timed_endpoints,60880
+dde_eco,wire_length_um,5.6722e+06

@@ -178,3 +178,23 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0
      - 1,990,388
      - ``route_3.rst``
+   * - signoff-4
+     - dfd552a (route-12, ECO round 1)
+     - full sign-off from a clean checkout: dde PASS; dde_eco killed by lack of memory
+     - slack 36 of 36, +0.595 at 6.430
+     - 0.0
+     - +0.091
+     - as route-12
+     - 0
+     - 1,956,146
+     - ``signoff_4.rst``
+   * - eco-1
+     - dfd552a (route-12)
+     - ECO round 1: no failing path, no cell touched; dde_eco checks before DRC pass in part
+     - +0.340 at 6.176
+     - 0.0
+     - +0.091
+     - n/a
+     - 0
+     - 1,956,146
+     - ``eco_1.rst``
