@@ -118,7 +118,7 @@ Final figures (route-3, after buffer_ports)
    "clock: advance slow / fast", "0.776 / 0.365 ns"
    "clock: skew clk_pix slow / fast", "0.224 / 0.078 ns"
    "clock: insertion clk_pix slow / fast", "2.008 / 0.909 ns"
-   "equivalence (eqcheck)", "EQUIVALENT, 171 s"
+   "equivalence check", "EQUIVALENT, 171 s"
    "crossings (signoff --only crossings)", "13 of 13 pass"
 
 Run times: synthesis 7 s, floorplan 2 s, grid 1 s, scan swap 0 s, placement 12 s, clock trees 22 s, global
