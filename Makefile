@@ -215,7 +215,7 @@ signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) >$(BUILD_DIR)/signo
 signoff: $(FLOW_DIR)/route_report.stamp $(FLOW_DIR)/gds.stamp
 	$(MAKE) check-floorplan check-route xcheck scan-check
 	@$(call signoff_run,$(TOP))
-	$(MAKE) eco eco-report eco-equivalence eco-gds
+	$(MAKE) eco eco-report eco-report-selftest eco-equivalence eco-gds views
 	@$(call signoff_run,$(TOP)_eco)
 
 early: $(FLOW_DIR)/place.stamp

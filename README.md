@@ -71,7 +71,7 @@ views under `$FLOW_HOME`.
 | `make gds`, `make views` | the merged GDS, and for each revision the GDS, LEF, Liberty and SPEF per corner, netlist and SDC by mode under `build/handoff/base` and `build/handoff/eco` |
 | `make eco`, `make eco-report`, `make eco-equivalence` | the ECO rounds on the routed base, the cells touched against the limits and the frozen set, and the last round's equivalence with the RTL |
 | `make early` | the early sign-off on the placed database |
-| `make signoff` | everything to GDS, the project's checks, the ECO rounds, and the full sign-off of `dde` and then `dde_eco`; only SIGNOFF PASS passes |
+| `make signoff` | everything to GDS, the project's checks, the full sign-off of `dde`, the ECO rounds with their report, its self-test and the equivalence check, the hand-off views of both revisions, then the full sign-off of `dde_eco`; only SIGNOFF PASS passes. `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs |
 | `make xcheck-selftest` | no control output unknown after reset (four-state simulation), and the same run without reset fails |
 | `make scan-check-selftest` | every chain traced and shifted on the routed netlist, and two bad netlists fail |
 | `make check-floorplan-selftest`, `make check-route-selftest` | the floorplan and routing checks, each failing on bad cases |
