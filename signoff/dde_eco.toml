@@ -18,6 +18,10 @@ start = "$base/7_route.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the ECO revision is the routed base raised to 161.9 MHz by sizing, buffering, copying drivers and moving cells, with the RTL, netlist function, floorplan, macros, pins, power grid, flip-flops and clock tree frozen"
 
+# the workload run at the ECO period, since power is judged at the signed-off period of clk_pix
+[power]
+workload = "test=workload +period_ns=6.176"
+
 # scan ports, budgets of the scan-port constraints in both modes
 [[timing.port]]
 name = "scan_*"
