@@ -24,6 +24,7 @@ dde_eco,exceptions,16
 dde_eco,hold_slack_ns,0.091078
 dde_eco,max_delays_ns,6
 dde_eco,period_ns,6.176
+dde_eco,power_mw,263.275
 dde_eco,setup_slack_ns,0.340879
 dde_eco,synth_cells,108952
 dde_eco,timed_endpoints,60880
