@@ -198,3 +198,33 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0
      - 1,956,146
      - ``eco_1.rst``
+   * - signoff-5
+     - 3e6deda (route-12, ECO round 1)
+     - full sign-off of both revisions from a clean checkout: dde PASS (29 checks); dde_eco 28 checks pass, power failed on the workload's period
+     - +0.595 at 6.430; +0.341 at 6.176
+     - 0.0
+     - +0.091
+     - as route-12
+     - 0 (both layouts)
+     - 1,956,146
+     - ``signoff_5.rst``
+   * - signoff-5p
+     - 68f7068 (route-12, ECO round 1)
+     - power and IR drop of dde_eco with the workload at 6.176 ns: PASS, 263.3 mW, 0.258% / 0.287%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,956,146
+     - ``signoff_5.rst``
+   * - release-1
+     - 904ea68 (route-12, ECO round 1)
+     - ``signoff run --release`` on both revisions: dde PASS (30 checks), dde_eco PASS (31 checks)
+     - +0.595 at 6.430; +0.341 at 6.176
+     - 0.0
+     - +0.091
+     - as route-12
+     - 0 (both layouts, main rules)
+     - 1,956,146
+     - ``release_1.rst``

@@ -10,51 +10,81 @@ block is one flat level with twelve 256x48 SRAM macros, signed off at
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: base revision SIGNOFF PASS; ECO revision not signed off.** One
-`make signoff` from a clean checkout of commit dfd552a gave SIGNOFF PASS
-for `dde` with all 28 checks, DRC and LVS included, and every project check
-passed (`runs/signoff_4.rst`). The ECO revision's sign-off run in that
-`make signoff` was killed by lack of memory while it overlapped the base's
-(make now runs them one after the other); a partial ECO run passed every
-check that it reached, slack at 6.176 ns and frozen included, but DRC and
-the remaining checks of `dde_eco` were not run. Release 1.0 is not tagged.
+**Status: both revisions signed off; release 1.0 tagged (`v1.0`).** One
+`make signoff` from a clean checkout of commit 3e6deda (run signoff-5) gave
+SIGNOFF PASS for the base `dde` with all 29 checks, DRC and LVS included,
+and passed every project check and the ECO round's report, self-test and
+equivalence check. The ECO revision `dde_eco` passed 28 checks there, DRC
+and LVS included, and failed only power, because its workload ran at the
+base's period; commit 68f7068 runs the workload at 6.176 ns, and power and
+IR drop of `dde_eco` then passed (`runs/signoff_5.rst`). Then `make signoff
+SIGNOFF_FLAGS=--release` at commit 904ea68 gave SIGNOFF PASS for both under
+the release bars (`runs/release_1.rst`); see Release 1.0 below.
 
-The signed-off base is the layout of commit dfd552a (route-12). Its RTL,
-netlist function, floorplan, macros, pins, power grid, flip-flops and clock
-tree are frozen for the ECO revision, and `make` rebuilds exactly that
-database.
+The signed-off base is the layout of commit dfd552a (route-12), which every
+later commit rebuilds unchanged. Its RTL, netlist function, floorplan,
+macros, pins, power grid, flip-flops and clock tree are frozen for the ECO
+revision.
 
 ## Targets and results
 
-Layout and sign-off figures come from commit dfd552a (route-12, ECO round
-1, sign-off run signoff-4).
+Figures come from the sign-off runs signoff-5 (commit 3e6deda),
+signoff-5p (commit 68f7068, power and IR drop of `dde_eco`) and release-1
+(commit 904ea68), and the flow records route-12 and eco-1; all rebuild the
+same layouts, and the release run gave the same figures.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| pixel clock, base | 155.5 MHz (6.430 ns), slow corner, OCV | sign-off setup +0.595 ns, hold +0.091 ns (flow: +0.594, +0.091) | runs/signoff_4.rst |
-| pixel clock, ECO | 161.9 MHz (6.176 ns) | +0.340 ns setup on sign-off's parasitics, 0 failing instances; sign-off slack check of `dde_eco` passed; revision not signed off (DRC not run) | runs/eco_1.rst, runs/signoff_4.rst |
-| register clock | 25 MHz, asynchronous | met in both modes | runs/signoff_4.rst |
-| scan shift | 25 MHz | setup +2.114 ns, hold +0.091 ns; 17 chains shifted on the routed netlist | runs/signoff_4.rst, `make scan-check` |
-| throughput | 1 pixel per lane per cycle | 1.0 | runs/signoff_4.rst |
-| latency | at most 15 cycles | 14 | runs/signoff_4.rst |
-| bench | self-checking, mutants, coverage | 12 runs pass; mutants 96.7% and 95% of control; lines and branches 100% | runs/signoff_4.rst |
-| cells | about 105,000 | 106,752 synthesized (108,952 by the sign-off count); 122,521 placed | runs/route_3.rst |
-| starting utilization | 66% | 65.97% | runs/route_3.rst |
-| band utilization | at most about 66% | 59.0% (A-B), 58.9% (C-D) | runs/route_3.rst |
-| outline | 3:2, long edges north and south | 2567.52 x 1712.34 um die (frozen) | doc/plan.rst |
-| SRAM clock advance | 0.70 to 0.90 ns slow | 0.839 ns slow, 0.382 ns fast | runs/route_3.rst |
-| routing | Metal1 to Metal5, no violation | 0 router, 0 antenna, 0 DRC markers; one global-route edge one track over the adjusted capacity | runs/route_3.rst, runs/signoff_4.rst |
-| power | | 253.0 mW on the workload, typical corner (no glitch power) | runs/signoff_4.rst |
-| static IR drop | 3% per rail | 0.248% VDD, 0.275% VSS | runs/signoff_4.rst |
-| ECO limits | 4% of instances, 2% of area | round 1: 0 cells touched, +0.0% area | runs/eco_1.rst |
+| target | specification | base `dde` | ECO revision `dde_eco` | source |
+|---|---|---|---|---|
+| pixel clock | 155.5 MHz (6.430 ns) base, 161.9 MHz (6.176 ns) ECO; slow corner, OCV | setup +0.595 ns, hold +0.091 ns | setup +0.341 ns, hold +0.091 ns | runs/signoff_5.rst |
+| register clock | 25 MHz, asynchronous | met in both modes | met in both modes | runs/signoff_5.rst |
+| scan shift | 25 MHz | setup +2.114 ns, hold +0.091 ns; 17 chains shifted on the routed netlist | the same | runs/signoff_5.rst, `make scan-check` |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5); PASS under the release bars, 30 checks (release-1) | 28 checks PASS in signoff-5, power and IR drop PASS in signoff-5p; PASS under the release bars, 31 checks (release-1) | runs/signoff_5.rst, runs/release_1.rst |
+| throughput | 1 pixel per lane per cycle | 1.0 | 1.0 | runs/signoff_5.rst |
+| latency | at most 15 cycles | 14 | 14 | runs/signoff_5.rst |
+| bench | self-checking, mutants, coverage | 12 runs pass; mutants 96.7% and 95% of control; lines and branches 100% | the same | runs/signoff_5.rst |
+| cells | about 105,000 | 106,752 synthesized (108,952 by the sign-off count); 122,521 placed | 122,521 placed, 0 touched by the ECO | runs/route_3.rst, runs/eco_1.rst |
+| starting utilization | 66% | 65.97% | frozen | runs/route_3.rst |
+| band utilization | at most about 66% | 59.0% (A-B), 58.9% (C-D) | frozen | runs/route_3.rst |
+| outline | 3:2, long edges north and south | 2567.52 x 1712.34 um die | frozen (checked) | doc/plan.rst |
+| SRAM clock advance | 0.70 to 0.90 ns slow | 0.839 ns slow, 0.382 ns fast | frozen (checked) | runs/route_3.rst |
+| routing | Metal1 to Metal5, no violation | 0 router, 0 antenna, 0 DRC markers; one global-route edge one track over the adjusted capacity | 0 router, 0 antenna, 0 DRC markers | runs/route_3.rst, runs/signoff_5.rst |
+| power | | 253.0 mW on the workload at 6.430 ns, typical corner (no glitch power) | 263.3 mW on the workload at 6.176 ns | runs/signoff_5.rst |
+| static IR drop | 3% per rail | 0.248% VDD, 0.275% VSS | 0.258% VDD, 0.287% VSS | runs/signoff_5.rst |
+| ECO limits | 4% of instances, 2% of area | | 0 cells touched, +0.0% area | runs/eco_1.rst |
 
 ECO rounds:
 
 | round | targets | cells touched | area | result |
 |---|---|---|---|---|
-| 1 (`eco/round_1.tcl`) | none: no path fails at 6.176 ns on the base | 0 of 122,521 | +0.0% | setup +0.340 ns, hold +0.091 ns; netlist EQUIVALENT to the RTL |
+| 1 (`eco/round_1.tcl`) | none: no path fails at 6.176 ns on the base | 0 of 122,521 (total 0) | +0.0% | setup +0.340 ns, hold +0.091 ns by the round's own timing, +0.341 / +0.091 ns by sign-off; netlist EQUIVALENT to the RTL |
+
+The base already meets 6.176 ns with sign-off's parasitics, because the
+closure work kept the flow's timing equal to sign-off's and closed the base
+with the ECO period in view (DR-9: 0 instances on failing paths at
+6.176 ns). Round 1 therefore times the base, finds nothing to repair and
+writes the ECO database, netlist and GDS unchanged in content. An earlier
+trial round on a weaker base fixed the arbiter path with three resized
+cells (runs/eco_1.rst).
 
 There is one level, so flat timing across a hierarchy does not apply.
+
+## Release 1.0
+
+Tag `v1.0`. `make signoff SIGNOFF_FLAGS=--release` at commit 904ea68 gave
+SIGNOFF PASS for `dde` (30 checks) and `dde_eco` (31 checks, frozen
+included), with every project check, the ECO round's report, its
+self-test and the equivalence check passing (run release-1,
+`runs/release_1.rst`). The tagged commit adds only these records to
+904ea68. Both revisions rebuild from it with `make signoff`, and their
+hand-off views with `make views`:
+
+| revision | `clk_pix` | sign-off | setup / hold | power | views |
+|---|---|---|---|---|---|
+| base `dde` | 6.430 ns (155.5 MHz) | PASS, release-1 and signoff-5 | +0.595 / +0.091 ns | 253.0 mW | `build/handoff/base` |
+| ECO `dde_eco` | 6.176 ns (161.9 MHz) | PASS, release-1 (signoff-5: all but power, then signoff-5p) | +0.341 / +0.091 ns | 263.3 mW | `build/handoff/eco` |
+
+The integration notes for the chip are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Using the repository
 
@@ -99,9 +129,15 @@ the repository.
 
 Open:
 
-- The ECO revision is not signed off: its full run was killed by lack of
-  memory, and its DRC and the checks after frozen were not run. Release 1.0
-  (`signoff run --release` on both, tag `v1.0`) is not done.
+- Nothing of the specification's targets is open. What follows is what
+  the runs did not cover, and what stays as found.
+- The full-deck DRC (the kit's main and extra rules) of both layouts ran in
+  signoff-5 at commit 3e6deda. The release runs leave the extra rules out,
+  as sign-off does at a release of this size; the layouts did not change
+  after 3e6deda.
+- The ECO revision's power and IR drop at the ECO period were judged in a
+  run of those two checks (signoff-5p) and in the release run, not in a
+  whole run without the release bars.
 - Global routing ends with one gcell edge one track over the adjusted
   capacity (free tracks left), at the east end of row B's west pin
   channel. Moving the Metal5 straps cleared the earlier edge; closing the
