@@ -108,6 +108,8 @@ bench run (``+test=...``) or the flow run that covers the case.
        check of CI requires and holds to 1%. The flow times at sign-off's
        corner parasitics, and the routed base has 0 instances on failing
        paths at 6.176 ns, worst setup +0.340 ns (runs/route_3.rst).
+       The ECO revision signed off at 6.176 ns with setup +0.341 ns and
+       0 cells touched (runs/release_1.rst).
    * - R-1
      - After reset the pixel side ran on a never-loaded settings copy, so
        line 2 came out with random thresholds, mask and gain.
