@@ -1,20 +1,27 @@
 # ECO command lines
 
+# $(1): round script, $(2): start database, $(3): its parasitics, $(4): round folder, $(5): clk_pix period
 eco_round_command = env FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ECO_START=$(2) ECO_START_PARASITICS=$(3) \
-	ECO_ROUND_DIR=$(4) laypnr -exit eco/round_$(1).tcl
+	ECO_ROUND_DIR=$(4) ECO_PERIOD=$(5) laypnr -exit $(1)
 
+# $(1): round folder, $(2): 1 for the last round, $(3): clk_pix period
 eco_timing_command = env FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ECO_ROUND_DIR=$(1) ECO_LAST_ROUND=$(2) \
-	laypnr -exit eco/timing.tcl
+	ECO_PERIOD=$(3) laypnr -exit eco/timing.tcl
 
-# Equivalence of the last round's netlist with the frozen RTL, as for the routed base but in a folder of its own
-ECO_EQ_DIR = $(shell mkdir -p $(BUILD_DIR)/eqcheck_eco && cd $(BUILD_DIR)/eqcheck_eco && pwd -P)
+# $(1): database, $(2): its parasitics, $(3): report folder, $(4): clk_pix period
+eco_budget_command = env FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ECO_START=$(1) ECO_START_PARASITICS=$(2) \
+	ECO_ROUND_DIR=$(3) ECO_PERIOD=$(4) laypnr -exit eco/budget.tcl
 
-eco_equiv_command = rm -rf $(ECO_EQ_DIR)/in && mkdir -p $(ECO_EQ_DIR)/in \
+# Equivalence of a revision's last netlist with the frozen RTL, as for the routed base but in a folder of its own
+# $(1): netlist, $(2): folder name under the build folder
+eco_eq_dir = $(shell mkdir -p $(BUILD_DIR)/$(1) && cd $(BUILD_DIR)/$(1) && pwd -P)
+
+eco_equiv_command = rm -rf $(call eco_eq_dir,$(2))/in && mkdir -p $(call eco_eq_dir,$(2))/in \
 	&& gatesyn ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-		--findings $(ECO_EQ_DIR)/in/findings.txt -o $(ECO_EQ_DIR)/in/ref.v $(RTL_FILES) \
-	&& python3 scripts/remove_port.py $(1) $(ECO_EQ_DIR)/in/net.v scan_out \
-	&& cp -r $(SYNTH_DIR)/stages $(ECO_EQ_DIR)/in/stages \
+		--findings $(call eco_eq_dir,$(2))/in/findings.txt -o $(call eco_eq_dir,$(2))/in/ref.v $(RTL_FILES) \
+	&& python3 scripts/remove_port.py $(1) $(call eco_eq_dir,$(2))/in/net.v scan_out \
+	&& cp -r $(SYNTH_DIR)/stages $(call eco_eq_dir,$(2))/in/stages \
 	&& sed -e "s|@TOP@|$(TOP)|" -e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@THREADS@|$(THREADS)|" \
 		-e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SYNTH_LIBS),\"$(lib)\")))|" \
-		tools/eqcheck_job.yaml >$(ECO_EQ_DIR)/job.yaml \
-	&& cd $(ECO_EQ_DIR) && eqcheck --config job.yaml
+		tools/eqcheck_job.yaml >$(call eco_eq_dir,$(2))/job.yaml \
+	&& cd $(call eco_eq_dir,$(2)) && eqcheck --config job.yaml
