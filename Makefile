@@ -57,10 +57,10 @@ equivalence: $(BUILD_DIR)/equivalence.stamp
 image: $(FLOW_DIR)/image.stamp
 image-routed: $(FLOW_DIR)/image_routed.stamp
 gds: $(FLOW_DIR)/gds.stamp
-views: $(HANDOFF_DIR)/base.stamp $(HANDOFF_DIR)/eco.stamp
+views: $(HANDOFF_DIR)/base.stamp $(HANDOFF_DIR)/eco.stamp $(HANDOFF_DIR)/dde_173.stamp
 flow-ci: route-report check-floorplan check-route
 ci: bench-signoff flow-ci check-floorplan-selftest check-route-selftest check-clock-selftest early equivalence xcheck-selftest \
-	scan-check-selftest eco-report eco-report-selftest eco-equivalence
+	scan-check-selftest eco-report eco-report-selftest eco-equivalence grade-report grade-equivalence
 
 $(SYNTH_DIR)/synth.stamp: FORCE
 	@test -f $(RTL_LIST) || { echo "synth: file list $(RTL_LIST) is missing" >&2; exit 1; }
@@ -148,6 +148,12 @@ $(HANDOFF_DIR)/eco.stamp: $(ECO_LAST).stamp $(ECO_LAST)_gds.stamp FORCE
 		-- '$(call views_all,$(ECO_LAST)/$(TOP).odb,$(ECO_LAST)/parasitics,$(HANDOFF_DIR)/eco,6.176,$(ECO_LAST)/$(TOP).gds)'
 	@ls -l $(HANDOFF_DIR)/eco
 
+$(HANDOFF_DIR)/dde_173.stamp: $(GRADE_LAST).stamp $(GRADE_LAST)_gds.stamp FORCE
+	@$(STAMP) $@ $(HANDOFF_DIR)/dde_173.log $(GRADE_LAST)/$(TOP).odb $(GRADE_LAST)/parasitics/slow.spef $(GRADE_LAST)/$(TOP).gds \
+		flow/views.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
+		-- '$(call views_all,$(GRADE_LAST)/$(TOP).odb,$(GRADE_LAST)/parasitics,$(HANDOFF_DIR)/dde_173,$(GRADE_PERIOD),$(GRADE_LAST)/$(TOP).gds)'
+	@ls -l $(HANDOFF_DIR)/dde_173
+
 check-floorplan: $(FLOW_DIR)/place.stamp
 	$(call check_command,$(FLOW_DIR)/3_scan.def,$(FLOW_DIR)/4_place.def,)
 
@@ -204,19 +210,22 @@ check-route-selftest: $(FLOW_DIR)/route_report.stamp
 	python3 scripts/check_route.py --pending signoff/pending $(ROUTE_SUMMARIES)
 	@echo "check-route-selftest: 2 bad cases failed, the routed design passed"
 
-# Full sign-off of both revisions with the project's own checks. The routed reports hold the clock report and
+# Full sign-off of the three revisions with the project's own checks. The routed reports hold the clock report and
 # the count of instances on paths failing at the ECO period. Only SIGNOFF PASS passes: an open item fails too.
 SIGNOFF_FLAGS ?=
-signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) >$(BUILD_DIR)/signoff_$(1).log 2>&1; status=$$?; \
+SIGNOFF_JOBS ?= 8
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(BUILD_DIR)/signoff_$(1).log 2>&1; status=$$?; \
 	tail -45 $(BUILD_DIR)/signoff_$(1).log; test $$status -eq 0 && grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff_$(1).log
 
-# The two runs go one after the other: run side by side, 20 minutes apart, the machine ran out of memory
-# while both ran their decks, and the ECO run was killed.
+# The runs go one after the other: run side by side, 20 minutes apart, the machine ran out of memory
+# while two ran their decks, and the ECO run was killed.
 signoff: $(FLOW_DIR)/route_report.stamp $(FLOW_DIR)/gds.stamp
 	$(MAKE) check-floorplan check-route xcheck scan-check
 	@$(call signoff_run,$(TOP))
-	$(MAKE) eco eco-report eco-report-selftest eco-equivalence eco-gds views
+	$(MAKE) eco eco-report eco-report-selftest eco-equivalence eco-gds grade-budget grade grade-report \
+		grade-equivalence grade-gds views
 	@$(call signoff_run,$(TOP)_eco)
+	@$(call signoff_run,$(TOP)_173)
 
 early: $(FLOW_DIR)/place.stamp
 	@test -f signoff/$(TOP).toml || { echo "early: signoff/$(TOP).toml is missing" >&2; exit 1; }

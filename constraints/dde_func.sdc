@@ -58,14 +58,17 @@ set_input_delay {*}$pix_reference 0.0 [get_ports rst_pix_n]
 set_input_delay {*}$reg_reference 0.0 [get_ports rst_reg_n]
 
 # The settings and drift handshakes cross between the asynchronous clocks over held data, and every crossing
-# flop is a synchronizer's first stage or a register enabled from one. Bound them by one pixel period
-# so that the held set is stable when it is taken, and drop hold, which has no meaning between the clocks.
+# flop is a synchronizer's first stage or a register enabled from one. A held set changes on the edge that
+# raises its request and is taken at least two receiving periods later, behind the request's two synchronizer
+# stages: over 11.5 ns at the fastest pixel clock (5.787 ns). Bound every crossing by 6.0 ns, well inside
+# that, so that the held set is stable when it is taken, and drop hold, which has no meaning between the clocks.
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_pix]
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_reg]
 
 # The resets are asynchronous inputs that reach only the D pin of their reset synchronizer's first stage.
-# Bound the wire to it by one pixel period and drop hold, which the synchronizer makes meaningless.
+# Bound the wire to it by 6.0 ns, which can delay the synchronized reset by one edge at most, far inside
+# the shortest allowed reset, and drop hold, which the synchronizer makes meaningless.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_pix_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_pix_n rst_reg_n}]

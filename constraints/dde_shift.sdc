@@ -52,7 +52,8 @@ set_input_delay {*}$pix_reference 0.0 [get_ports rst_pix_n]
 set_input_delay {*}$reg_reference 0.0 [get_ports rst_reg_n]
 
 # No chain mixes the clocks, so the only paths between them are the functional crossings, which the
-# synchronizers and held copies make safe. Bound them by 6 ns as in functional mode and drop hold.
+# synchronizers and held copies make safe. Bound them by 6.0 ns as in functional mode, where the reason is
+# given, and drop hold.
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_pix]
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_reg]

@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. tools eco_options.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
+# Period of clk_pix that the revision is repaired for
+if {[info exists ::env(ECO_PERIOD)]} { set eco_clk_pix_period $::env(ECO_PERIOD) }
+
 # ECO settings
 # The round times untouched nets on sign-off's parasitics but new and resized ones on estimates, and the
 # router may take a slightly different way round a resized cell, so setup repair keeps 0.1 ns in hand.
@@ -12,6 +15,8 @@ set eco_hold_margin 0.03
 set eco_route_attempts 3
 set eco_report_paths 10
 set eco_wire_net_loads 4
+set eco_class_window 1.0
+set eco_macro_masters {RM_IHPSG13_1P_256x48_c2_bm_bist}
 
 # Read a routed database and time it at the ECO period on the parasitics extracted from its DEF
 proc read_eco_start {odb spef_dir} {
@@ -58,6 +63,57 @@ proc worst_paths {side scene count {slack_max ""}} {
     if {$slack_max ne ""} { lappend options -slack_max $slack_max }
     set ends [lsort -real -index 0 [lmap path_end [find_timing_paths {*}$options] { list [$path_end slack] $path_end }]]
     lmap entry [lrange $ends 0 [expr {$count - 1}]] { lindex $entry 1 }
+}
+
+# Give a path's class by its start and end: ports, the SRAM read with its read-data nets, the SRAM inputs,
+# the weight nets from the coefficient unit to the lanes' weight registers, the arbiter, the lanes'
+# products and sums, and the rest
+proc path_class {path_end} {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    foreach pin [list $start $end] {
+        if {[$pin is_top_level_port]} { return ports }
+    }
+    set start_name [get_full_name $start]
+    set end_name [get_full_name $end]
+    if {[[[$start instance] liberty_cell] name] in $::eco_macro_masters} { return "SRAM read" }
+    if {[[[$end instance] liberty_cell] name] in $::eco_macro_masters} { return "SRAM inputs" }
+    if {[string match {*.u_lane.weights_q*} $end_name]} { return "weight nets" }
+    if {[string match {u_arbiter.*} $start_name] || [string match {u_arbiter.*} $end_name]} { return arbiter }
+    if {[string match {*.u_lane.*} $end_name]} { return "lane products and sums" }
+    return other
+}
+
+# Write the setup figures of each path class at the slow corner: worst slack among the endpoints within
+# the window, total negative slack, failing endpoints and the instances on their worst paths
+proc report_path_classes {output} {
+    global eco_class_window
+    set classes {ports "SRAM read" "SRAM inputs" "weight nets" arbiter "lane products and sums" other}
+    foreach class $classes {
+        dict set worst $class ""
+        dict set tns $class 0.0
+        dict set failing $class 0
+        dict set instances $class [dict create]
+    }
+    foreach path_end [worst_paths max slow 1000000 $eco_class_window] {
+        set class [path_class $path_end]
+        set slack [$path_end slack]
+        if {[dict get $worst $class] eq "" || $slack < [dict get $worst $class]} { dict set worst $class $slack }
+        if {$slack >= 0} continue
+        dict set tns $class [expr {[dict get $tns $class] + $slack}]
+        dict incr failing $class
+        foreach pin [[$path_end path] pins] {
+            if {![$pin is_top_level_port]} { dict set instances $class [get_full_name [$pin instance]] 1 }
+        }
+    }
+    puts $output "\nSetup by path class, slow corner, endpoints within $eco_class_window ns of failing\n"
+    puts $output [format "%-24s %9s %9s %9s %9s" class "worst ns" "tns ns" endpoints instances]
+    foreach class $classes {
+        set slack [dict get $worst $class]
+        set shown [expr {$slack eq "" ? "above" : [format %.3f [expr {$slack * 1e9}]]}]
+        puts $output [format "%-24s %9s %9.3f %9d %9d" $class $shown [expr {[dict get $tns $class] * 1e9}] \
+            [dict get $failing $class] [dict size [dict get $instances $class]]]
+    }
 }
 
 # Write the failing paths of setup at the slow corner and hold at the fast one, and give their figures
@@ -123,6 +179,7 @@ proc report_eco_timing {report_dir label} {
                 [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
         }
     }
+    report_path_classes $output
     if {[dict size $wire_nets]} {
         puts $output "\nNets of several loads on failing setup paths whose wire outweighs their pins\n"
         puts $output [format "%6s  %s" loads net]

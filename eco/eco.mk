@@ -5,9 +5,10 @@ ECO_BASE ?= $(FLOW_DIR)
 ECO_BASE_STAMP ?= $(FLOW_DIR)/route.stamp
 ECO_ROUNDS := 1
 ECO_LAST := $(ECO_DIR)/round_$(lastword $(ECO_ROUNDS))
+ECO_PERIOD := 6.176
 ECO_MAX_TOUCHED_PCT := 4
 ECO_MAX_AREA_PCT := 2
-ECO_SCRIPTS = eco/common.tcl eco/timing.tcl flow/extract.tcl tools/eco.mk tools/eco_options.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS)
+ECO_SCRIPTS = eco/common.tcl eco/timing.tcl eco/repair.tcl flow/extract.tcl tools/eco.mk tools/eco_options.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS)
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 
@@ -44,9 +45,9 @@ $(foreach round,$(ECO_ROUNDS),$(eval $(ECO_DIR)/round_$(round).stamp: $(call eco
 $(ECO_DIR)/round_%.stamp: FORCE
 	@$(STAMP) $@ $(ECO_DIR)/round_$*/round.log $(call eco_start,$*) $(call eco_input,$*)/parasitics/slow.spef \
 		$(call eco_input,$*)/parasitics/fast.spef eco/round_$*.tcl $(ECO_SCRIPTS) \
-		-- '$(call eco_round_command,$*,$(call eco_start,$*),$(call eco_input,$*)/parasitics,$(ECO_DIR)/round_$*) \
+		-- '$(call eco_round_command,eco/round_$*.tcl,$(call eco_start,$*),$(call eco_input,$*)/parasitics,$(ECO_DIR)/round_$*,$(ECO_PERIOD)) \
 		&& $(call extract_command,$(ECO_DIR)/round_$*/$(TOP).def,$(ECO_DIR)/round_$*/parasitics) \
-		&& $(call eco_timing_command,$(ECO_DIR)/round_$*,$(call eco_last_flag,$*))'
+		&& $(call eco_timing_command,$(ECO_DIR)/round_$*,$(call eco_last_flag,$*),$(ECO_PERIOD))'
 	@cat $(ECO_DIR)/round_$*/reports/round.rpt
 
 $(ECO_DIR)/round_%_gds.stamp: $(ECO_DIR)/round_%.stamp FORCE
@@ -79,5 +80,57 @@ eco-report-selftest: eco
 
 $(BUILD_DIR)/eco_equivalence.stamp: $(ECO_LAST).stamp FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/eco_equivalence.log $(ECO_LAST)/$(TOP).v $(RTL_LIST) $(RTL_FILES) tools/eco.mk \
-		$(EQUIV_JOB) scripts/remove_port.py -- '$(call eco_equiv_command,$(ECO_LAST)/$(TOP).v)'
+		$(EQUIV_JOB) scripts/remove_port.py -- '$(call eco_equiv_command,$(ECO_LAST)/$(TOP).v,eqcheck_eco)'
 	@tail -1 $(BUILD_DIR)/eco_equivalence.log
+
+# The 172.8 MHz grade: its rounds continue from the ECO revision's last round, and its report counts round 1
+# of the ECO revision too
+GRADE_DIR ?= $(BUILD_DIR)/eco_173
+GRADE_ROUNDS := 1
+GRADE_LAST := $(GRADE_DIR)/round_$(lastword $(GRADE_ROUNDS))
+GRADE_PERIOD := 5.787
+grade_input = $(if $(filter 1,$(1)),$(ECO_LAST),$(GRADE_DIR)/round_$(call eco_previous,$(1)))
+grade_last_flag = $(if $(filter $(1),$(lastword $(GRADE_ROUNDS))),1,0)
+GRADE_ROUND_DEFS = $(ECO_ROUND_DEFS) $(foreach round,$(GRADE_ROUNDS),dde_173_round_$(round)=$(GRADE_DIR)/round_$(round)/$(TOP).def)
+
+.PHONY: grade grade-budget grade-report grade-equivalence grade-gds
+
+grade: $(foreach round,$(GRADE_ROUNDS),$(GRADE_DIR)/round_$(round).stamp)
+grade-budget: $(GRADE_DIR)/budget.stamp
+grade-report: $(GRADE_DIR)/report.stamp
+grade-equivalence: $(BUILD_DIR)/grade_equivalence.stamp
+grade-gds: $(foreach round,$(GRADE_ROUNDS),$(GRADE_DIR)/round_$(round)_gds.stamp)
+
+# The routed base timed at the grade's period, before any round
+$(GRADE_DIR)/budget.stamp: $(ECO_DIR)/base.stamp FORCE
+	@$(STAMP) $@ $(GRADE_DIR)/budget/budget.log $(ECO_BASE)/7_route.odb $(ECO_DIR)/base/parasitics/slow.spef \
+		$(ECO_DIR)/base/parasitics/fast.spef eco/budget.tcl $(ECO_SCRIPTS) \
+		-- '$(call eco_budget_command,$(ECO_BASE)/7_route.odb,$(ECO_DIR)/base/parasitics,$(GRADE_DIR)/budget,$(GRADE_PERIOD))'
+	@sed -n '1,/^Worst/p' $(GRADE_DIR)/budget/timing_budget.rpt
+	@sed -n '/^Setup by path class/,/^$$/p;/^class/,/^other/p' $(GRADE_DIR)/budget/timing_budget.rpt
+
+$(GRADE_DIR)/round_1.stamp: $(ECO_LAST).stamp
+$(foreach round,$(filter-out 1,$(GRADE_ROUNDS)),$(eval $(GRADE_DIR)/round_$(round).stamp: $(call grade_input,$(round)).stamp))
+
+$(GRADE_DIR)/round_%.stamp: FORCE
+	@$(STAMP) $@ $(GRADE_DIR)/round_$*/round.log $(call grade_input,$*)/$(TOP).odb $(call grade_input,$*)/parasitics/slow.spef \
+		$(call grade_input,$*)/parasitics/fast.spef eco/dde_173_round_$*.tcl eco/repair.tcl $(ECO_SCRIPTS) \
+		-- '$(call eco_round_command,eco/dde_173_round_$*.tcl,$(call grade_input,$*)/$(TOP).odb,$(call grade_input,$*)/parasitics,$(GRADE_DIR)/round_$*,$(GRADE_PERIOD)) \
+		&& $(call extract_command,$(GRADE_DIR)/round_$*/$(TOP).def,$(GRADE_DIR)/round_$*/parasitics) \
+		&& $(call eco_timing_command,$(GRADE_DIR)/round_$*,$(call grade_last_flag,$*),$(GRADE_PERIOD))'
+	@cat $(GRADE_DIR)/round_$*/reports/round.rpt
+
+$(GRADE_DIR)/round_%_gds.stamp: $(GRADE_DIR)/round_%.stamp FORCE
+	@$(STAMP) $@ $(GRADE_DIR)/round_$*/gds.log $(GRADE_DIR)/round_$*/$(TOP).def scripts/merge_gds.py \
+		-- '$(call eco_gds_command,$(GRADE_DIR)/round_$*/$(TOP).def,$(GRADE_DIR)/round_$*/$(TOP).gds)'
+
+$(GRADE_DIR)/report.stamp: eco grade FORCE
+	@$(STAMP) $@ $(GRADE_DIR)/report.log $(ECO_BASE)/7_route.def $(ECO_LAST)/$(TOP).def \
+		$(foreach round,$(GRADE_ROUNDS),$(GRADE_DIR)/round_$(round)/$(TOP).def) scripts/eco_report.py eco/eco.mk \
+		-- '$(call eco_report_command,$(GRADE_ROUND_DEFS),$(GRADE_DIR)/eco_report.rpt)'
+	@cat $(GRADE_DIR)/eco_report.rpt
+
+$(BUILD_DIR)/grade_equivalence.stamp: $(GRADE_LAST).stamp FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/grade_equivalence.log $(GRADE_LAST)/$(TOP).v $(RTL_LIST) $(RTL_FILES) tools/eco.mk \
+		$(EQUIV_JOB) scripts/remove_port.py -- '$(call eco_equiv_command,$(GRADE_LAST)/$(TOP).v,eqcheck_173)'
+	@tail -1 $(BUILD_DIR)/grade_equivalence.log
