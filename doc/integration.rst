@@ -11,18 +11,24 @@ Resets).
 Revisions and views
 -------------------
 
-Two revisions ship. They have the same RTL, netlist function, floorplan,
+Three revisions ship. They have the same RTL, netlist function, floorplan,
 macros, pins, power grid, flip-flops and clock tree, so they are
 interchangeable at the chip level. They differ in the pixel clock that they
 are signed off at and in the cells that the timing ECO resized, added or
-moved.
+moved. Choose the revision by the line rate of the sensor that the chip
+serves. A line takes 288 pixel-clock cycles.
 
-==========  ===========================  ==========================================
-revision    ``clk_pix``                  views (``make views``)
-==========  ===========================  ==========================================
-base        6.430 ns (155.5 MHz)         ``build/handoff/base``
-ECO         6.176 ns (161.9 MHz)         ``build/handoff/eco``
-==========  ===========================  ==========================================
+==========  ===========================  ================  ==============================
+revision    ``clk_pix``                  line rate         views (``make views``)
+==========  ===========================  ================  ==============================
+base        6.430 ns (155.5 MHz)         up to 540 kHz     ``build/handoff/base``
+ECO         6.176 ns (161.9 MHz)         up to 562 kHz     ``build/handoff/eco``
+dde_173     5.787 ns (172.8 MHz)         up to 600 kHz     ``build/handoff/dde_173``
+==========  ===========================  ================  ==============================
+
+A faster revision also serves every slower sensor. Its power at the lower
+clock is lower than the figure that it is signed off with, since that is
+taken on the workload at its own period.
 
 Each folder holds the same set of views:
 
@@ -69,7 +75,7 @@ interface                            edge    stretch (um from the south or west)
 
 The pixel inputs face the alignment block, which must abut the west edge,
 and the difference bus faces east towards the defect merger. The pin
-positions are fixed for both revisions.
+positions are fixed for every revision.
 
 Power
 -----
@@ -104,7 +110,9 @@ clock       functional   scan shift    insertion delay (base, slow)
 ``clk_pix`` 6.430 ns     40 ns         2.27 ns
             (base),
             6.176 ns
-            (ECO)
+            (ECO),
+            5.787 ns
+            (dde_173)
 ``clk_reg`` 40 ns        40 ns         0.98 ns
 ==========  ===========  ============  ===============================
 
@@ -161,4 +169,4 @@ ports                               clock         budget
 ``scan_*``                          both          input and output 2 ns
 ==================================  ============  ====================
 
-The same figures hold in functional and shift mode and in both revisions.
+The same figures hold in functional and shift mode and in every revision.

@@ -385,7 +385,8 @@ Clocks, resets and modes
 clock     period       uncertainty (setup)    use
 ========  ===========  =====================  ==========================
 clk_pix   6.430 ns     0.19 ns                pixel pipeline, tracker
-          (ECO 6.176)
+          (ECO 6.176,
+          grade 5.787)
 clk_reg   40 ns        0.8 ns                 register port
 ========  ===========  =====================  ==========================
 
@@ -650,3 +651,71 @@ repairs hold on every shift path, so no lockup latch is used there either.
 ``scripts/scan_chains.tcl`` prints the chains into
 ``build/flow/reports/scan_chains.rpt``, and the floorplan check holds them
 to the rules above.
+
+Speed grade at 172.8 MHz
+------------------------
+
+A sensor with a 600 kHz line rate needs 288 pixel-clock cycles a line at
+172.8 MHz, so ``clk_pix`` runs at 5.787 ns. The revision ``dde_173`` gets
+there by timing ECO rounds that continue from the ECO revision's last
+round. The frozen set and the ECO limits are those of the 161.9 MHz
+revision. The uncertainties, port budgets, latency, tracker loop, drop and
+layers are unchanged. The tracker loop takes the same number of cycles at
+any period, so it still fits the 32-cycle blanking.
+
+Budgets at 5.787 ns
+~~~~~~~~~~~~~~~~~~~
+
+The budgets below are derived from the signed-off base. They are checked
+against its routed database timed at 5.787 ns on sign-off's parasitics,
+slow corner with maximum RC for setup and fast corner with minimum RC for
+hold (``make grade-budget``).
+
+The SRAM read path needs the macro clock to lead the registers by
+5.83 + 0.35 + 0.19 - 5.787 = 0.58 ns at the slow corner. The routed mean
+lead is 0.839 ns and the clock tree is frozen, so this margin of about
+0.26 ns cannot grow. The worst read path has +0.125 ns. Its capturing
+flip-flop is clocked only 0.52 ns after the macro, and that costs more than
+its clock-to-output (5.61 ns derated) and setup (0.32 ns) save against the
+figures above.
+
+Paths into the macros keep about 5.787 - 0.839 - 0.85 = 4.10 ns. The worst
+has +0.339 ns, a write enable through the line buffer's select logic.
+
+The port paths keep 5.787 - 2.5 = 3.29 ns behind the input budget and
+5.787 - 3.1 = 2.69 ns ahead of the output budget. The worst port path has
++0.941 ns.
+
+The settings and drift handshakes keep their bound of 6.0 ns on every
+crossing. A held set changes on the edge that raises its request and is
+taken at least two receiving periods later, behind the request's two
+synchronizer stages, which is over 11.5 ns at 5.787 ns and 80 ns in the
+register domain. The bound therefore keeps the held set stable when it is
+taken at every revision's clock, and the constraints give that reason.
+
+From the ECO revision's +0.341 ns at 6.176 ns, the lane products should
+miss by about 0.05 ns at 5.787 ns. The routed base timed at 5.787 ns gives:
+
+.. table:: Setup of the routed base at 5.787 ns by path class
+
+   ======================  ==========  ========  =========  ===========
+   class                   worst (ns)  TNS (ns)  endpoints  instances
+   ======================  ==========  ========  =========  ===========
+   lane products and sums  -0.049      -0.076    4          119
+   SRAM read               +0.125      0         0          0
+   SRAM inputs             +0.339      0         0          0
+   weight nets             above +1.0  0         0          0
+   read-data nets          +0.125      0         0          0
+   arbiter                 above +1.0  0         0          0
+   ports                   +0.941      0         0          0
+   other                   +0.091      0         0          0
+   ======================  ==========  ========  =========  ===========
+
+The read-data nets are the SRAM read paths from the macro pin to the
+capturing flip-flop beside it, so they share that class's figure. The
+weight nets are the paths from the coefficient unit into the lanes' weight
+registers. All four failing endpoints are the top bits of a lane's cubic
+product sum (``px12_q``), which start at the lane's own gradient and
+difference registers. Hold is +0.091 ns at the fast corner with no failing
+endpoint. The grade therefore needs only sizing on the lane products, well
+inside the ECO limits, and no buffered net topology.
