@@ -14,6 +14,21 @@ dde,setup_slack_ns,0.594879
 dde,synth_cells,108952
 dde,timed_endpoints,60880
 dde,wire_length_um,5.6722e+06
+dde_173,bench_lane_pixels_per_cycle,1
+dde_173,bench_latency_cycles,14
+dde_173,cell_area_um2,1.95641e+06
+dde_173,core_area_um2,4.21279e+06
+dde_173,die_area_um2,4.39647e+06
+dde_173,excepted_endpoints,854
+dde_173,exceptions,16
+dde_173,hold_slack_ns,0.091059
+dde_173,max_delays_ns,6
+dde_173,period_ns,5.787
+dde_173,power_mw,280.798
+dde_173,setup_slack_ns,0.041782
+dde_173,synth_cells,108952
+dde_173,timed_endpoints,60880
+dde_173,wire_length_um,5.67226e+06
 dde_eco,bench_lane_pixels_per_cycle,1
 dde_eco,bench_latency_cycles,14
 dde_eco,cell_area_um2,1.95615e+06

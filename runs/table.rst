@@ -228,3 +228,33 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0 (both layouts, main rules)
      - 1,956,146
      - ``release_1.rst``
+   * - budget-173
+     - e3fa81e (route-12)
+     - routed base timed at 5.787 ns: 4 lane product sums fail, 119 instances
+     - -0.049 at 5.787
+     - -0.076
+     - +0.091
+     - n/a
+     - n/a
+     - 1,956,146
+     - ``eco_173_1.rst``
+   * - eco-173-1
+     - e3fa81e (route-12, ECO round 1)
+     - grade round 1: 74 cells resized, 0 failing paths; so-173p sign-off without bench, DRC and LVS passes all but goals (no bench figure in that run)
+     - +0.041 at 5.787 (sign-off +0.042)
+     - 0.0
+     - +0.091
+     - n/a
+     - 0
+     - 1,956,411
+     - ``eco_173_1.rst``
+   * - signoff-6
+     - c831ce4 (route-12, ECO round 1, grade round 1)
+     - ``signoff run signoff/dde_173.toml -j 8 --record``: dde_173 SIGNOFF PASS, 30 checks, 280.8 mW, drop 0.276% / 0.306%
+     - +0.042 at 5.787
+     - 0.0
+     - +0.091
+     - as route-12
+     - 0 (full deck)
+     - 1,956,411
+     - ``signoff_6.rst``

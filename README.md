@@ -10,78 +10,93 @@ block is one flat level with twelve 256x48 SRAM macros, signed off at
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: both revisions signed off; release 1.0 tagged (`v1.0`).** One
-`make signoff` from a clean checkout of commit 3e6deda (run signoff-5) gave
-SIGNOFF PASS for the base `dde` with all 29 checks, DRC and LVS included,
-and passed every project check and the ECO round's report, self-test and
-equivalence check. The ECO revision `dde_eco` passed 28 checks there, DRC
-and LVS included, and failed only power, because its workload ran at the
+**Status: `dde` and `dde_eco` signed off and released as release 1.0
+(commit 555cbfa); the speed grade `dde_173` at 172.8 MHz is built by a
+timing ECO round and signed off in one whole run (signoff-6, SIGNOFF PASS, 30 checks); release 1.1 is not made yet.**
+The repository holds no release tag: each release is named by its commit.
+
+Release 1.0: one `make signoff` from a clean checkout of commit 3e6deda
+(run signoff-5) gave SIGNOFF PASS for the base `dde` with all 29 checks,
+DRC and LVS included, and passed every project check and the ECO round's
+report, self-test and equivalence check. The ECO revision `dde_eco` passed
+28 checks there and failed only power, because its workload ran at the
 base's period; commit 68f7068 runs the workload at 6.176 ns, and power and
 IR drop of `dde_eco` then passed (`runs/signoff_5.rst`). Then `make signoff
 SIGNOFF_FLAGS=--release` at commit 904ea68 gave SIGNOFF PASS for both under
-the release bars (`runs/release_1.rst`); see Release 1.0 below.
+the release bars (`runs/release_1.rst`).
+
+The speed grade `dde_173` continues from the ECO revision's last round.
+Its round 1 resized 74 cells on the lane product sums and meets 5.787 ns
+(`runs/eco_173_1.rst`). Its sign-off is in `runs/signoff_6.rst`.
 
 The signed-off base is the layout of commit dfd552a (route-12), which every
 later commit rebuilds unchanged. Its RTL, netlist function, floorplan,
-macros, pins, power grid, flip-flops and clock tree are frozen for the ECO
-revision.
+macros, pins, power grid, flip-flops and clock tree are frozen for both ECO
+revisions.
 
 ## Targets and results
 
-Figures come from the sign-off runs signoff-5 (commit 3e6deda),
-signoff-5p (commit 68f7068, power and IR drop of `dde_eco`) and release-1
-(commit 904ea68), and the flow records route-12 and eco-1; all rebuild the
-same layouts, and the release run gave the same figures.
+Figures of `dde` and `dde_eco` come from the sign-off runs signoff-5
+(commit 3e6deda), signoff-5p (commit 68f7068, power and IR drop of
+`dde_eco`) and release-1 (commit 904ea68), and the flow records route-12
+and eco-1; all rebuild the same layouts, and the release run gave the same
+figures. Figures of `dde_173` come from run signoff-6 (commit c831ce4)
+and the round record eco-173-1 (commit e3fa81e).
 
-| target | specification | base `dde` | ECO revision `dde_eco` | source |
-|---|---|---|---|---|
-| pixel clock | 155.5 MHz (6.430 ns) base, 161.9 MHz (6.176 ns) ECO; slow corner, OCV | setup +0.595 ns, hold +0.091 ns | setup +0.341 ns, hold +0.091 ns | runs/signoff_5.rst |
-| register clock | 25 MHz, asynchronous | met in both modes | met in both modes | runs/signoff_5.rst |
-| scan shift | 25 MHz | setup +2.114 ns, hold +0.091 ns; 17 chains shifted on the routed netlist | the same | runs/signoff_5.rst, `make scan-check` |
-| sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5); PASS under the release bars, 30 checks (release-1) | 28 checks PASS in signoff-5, power and IR drop PASS in signoff-5p; PASS under the release bars, 31 checks (release-1) | runs/signoff_5.rst, runs/release_1.rst |
-| throughput | 1 pixel per lane per cycle | 1.0 | 1.0 | runs/signoff_5.rst |
-| latency | at most 15 cycles | 14 | 14 | runs/signoff_5.rst |
-| bench | self-checking, mutants, coverage | 12 runs pass; mutants 96.7% and 95% of control; lines and branches 100% | the same | runs/signoff_5.rst |
-| cells | about 105,000 | 106,752 synthesized (108,952 by the sign-off count); 122,521 placed | 122,521 placed, 0 touched by the ECO | runs/route_3.rst, runs/eco_1.rst |
-| starting utilization | 66% | 65.97% | frozen | runs/route_3.rst |
-| band utilization | at most about 66% | 59.0% (A-B), 58.9% (C-D) | frozen | runs/route_3.rst |
-| outline | 3:2, long edges north and south | 2567.52 x 1712.34 um die | frozen (checked) | doc/plan.rst |
-| SRAM clock advance | 0.70 to 0.90 ns slow | 0.839 ns slow, 0.382 ns fast | frozen (checked) | runs/route_3.rst |
-| routing | Metal1 to Metal5, no violation | 0 router, 0 antenna, 0 DRC markers; one global-route edge one track over the adjusted capacity | 0 router, 0 antenna, 0 DRC markers | runs/route_3.rst, runs/signoff_5.rst |
-| power | | 253.0 mW on the workload at 6.430 ns, typical corner (no glitch power) | 263.3 mW on the workload at 6.176 ns | runs/signoff_5.rst |
-| static IR drop | 3% per rail | 0.248% VDD, 0.275% VSS | 0.258% VDD, 0.287% VSS | runs/signoff_5.rst |
-| ECO limits | 4% of instances, 2% of area | | 0 cells touched, +0.0% area | runs/eco_1.rst |
+| target | specification | base `dde` | ECO revision `dde_eco` | speed grade `dde_173` | source |
+|---|---|---|---|---|---|
+| pixel clock | 155.5 MHz (6.430 ns) base, 161.9 MHz (6.176 ns) ECO, 172.8 MHz (5.787 ns) grade; slow corner, OCV | setup +0.595 ns, hold +0.091 ns | setup +0.341 ns, hold +0.091 ns | setup +0.042 ns, hold +0.091 ns | runs/signoff_5.rst, runs/signoff_6.rst |
+| register clock | 25 MHz, asynchronous | met in both modes | met in both modes | met in both modes | runs/signoff_5.rst, runs/signoff_6.rst |
+| scan shift | 25 MHz | setup +2.114 ns, hold +0.091 ns; 17 chains shifted on the routed netlist | the same | the same timing; chains as in the base (frozen) | runs/signoff_5.rst, `make scan-check` |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5); PASS under the release bars, 30 checks (release-1) | 28 checks PASS in signoff-5, power and IR drop PASS in signoff-5p; PASS under the release bars, 31 checks (release-1) | PASS, 30 checks (signoff-6) | runs/signoff_5.rst, runs/release_1.rst, runs/signoff_6.rst |
+| throughput | 1 pixel per lane per cycle | 1.0 | 1.0 | 1.0 | runs/signoff_5.rst, runs/signoff_6.rst |
+| latency | at most 15 cycles | 14 | 14 | 14 | runs/signoff_5.rst, runs/signoff_6.rst |
+| bench | self-checking, mutants, coverage | 12 runs pass; mutants 96.7% and 95% of control; lines and branches 100% | the same | the same bench and RTL | runs/signoff_5.rst, runs/signoff_6.rst |
+| cells | about 105,000 | 106,752 synthesized (108,952 by the sign-off count); 122,521 placed | 122,521 placed, 0 touched by the ECO | 122,521 placed, 74 resized (0.060%) | runs/route_3.rst, runs/eco_1.rst, runs/eco_173_1.rst |
+| starting utilization | 66% | 65.97% | frozen | frozen | runs/route_3.rst |
+| band utilization | at most about 66% | 59.0% (A-B), 58.9% (C-D) | frozen | frozen | runs/route_3.rst |
+| outline | 3:2, long edges north and south | 2567.52 x 1712.34 um die | frozen (checked) | frozen (checked) | doc/plan.rst |
+| SRAM clock advance | 0.70 to 0.90 ns slow | 0.839 ns slow, 0.382 ns fast | frozen (checked) | frozen (checked) | runs/route_3.rst |
+| routing | Metal1 to Metal5, no violation | 0 router, 0 antenna, 0 DRC markers; one global-route edge one track over the adjusted capacity | 0 router, 0 antenna, 0 DRC markers | 0 router, 0 antenna, 0 DRC markers (full deck) | runs/route_3.rst, runs/signoff_5.rst, runs/signoff_6.rst |
+| power | | 253.0 mW on the workload at 6.430 ns, typical corner (no glitch power) | 263.3 mW on the workload at 6.176 ns | 280.8 mW on the workload at 5.787 ns | runs/signoff_5.rst, runs/signoff_6.rst |
+| static IR drop | 3% per rail | 0.248% VDD, 0.275% VSS | 0.258% VDD, 0.287% VSS | 0.276% VDD, 0.306% VSS | runs/signoff_5.rst, runs/signoff_6.rst |
+| ECO limits | 4% of instances, 2% of area | | 0 cells touched, +0.0% area | 74 cells touched over both rounds (0.060%), +0.014% area | runs/eco_1.rst, runs/eco_173_1.rst |
 
-ECO rounds:
+ECO rounds, each counted against the base's 122,521 instances and
+1,956,146 um2 of cell area:
 
-| round | targets | cells touched | area | result |
-|---|---|---|---|---|
-| 1 (`eco/round_1.tcl`) | none: no path fails at 6.176 ns on the base | 0 of 122,521 (total 0) | +0.0% | setup +0.340 ns, hold +0.091 ns by the round's own timing, +0.341 / +0.091 ns by sign-off; netlist EQUIVALENT to the RTL |
+| revision | round | targets | cells touched | area | result |
+|---|---|---|---|---|---|
+| `dde_eco` | 1 (`eco/round_1.tcl`) | none: no path fails at 6.176 ns on the base | 0 (total 0) | +0.0% | setup +0.340 ns, hold +0.091 ns by the round's own timing, +0.341 / +0.091 ns by sign-off; EQUIVALENT |
+| `dde_173` | 1 of `dde_eco` | as above | 0 | +0.0% | |
+| `dde_173` | 1 (`eco/dde_173_round_1.tcl`) | 4 lane product-sum endpoints at -0.049 ns, 119 instances; no weight or read-data net | 74 resized, 21 of them moved (total 74, 0.060%) | +0.014% | setup +0.041 ns, hold +0.091 ns by the round's timing, +0.042 / +0.091 ns by sign-off; EQUIVALENT |
 
 The base already meets 6.176 ns with sign-off's parasitics, because the
 closure work kept the flow's timing equal to sign-off's and closed the base
 with the ECO period in view (DR-9: 0 instances on failing paths at
-6.176 ns). Round 1 therefore times the base, finds nothing to repair and
-writes the ECO database, netlist and GDS unchanged in content. An earlier
-trial round on a weaker base fixed the arbiter path with three resized
-cells (runs/eco_1.rst).
+6.176 ns). Round 1 of `dde_eco` therefore finds nothing to repair. At
+5.787 ns only four lane product sums miss, by up to 0.049 ns, so one round
+of sizing closes the grade (`doc/plan.rst`, Speed grade at 172.8 MHz).
 
 There is one level, so flat timing across a hierarchy does not apply.
 
-## Release 1.0
+## Releases
 
-Tag `v1.0`. `make signoff SIGNOFF_FLAGS=--release` at commit 904ea68 gave
-SIGNOFF PASS for `dde` (30 checks) and `dde_eco` (31 checks, frozen
-included), with every project check, the ECO round's report, its
-self-test and the equivalence check passing (run release-1,
-`runs/release_1.rst`). The tagged commit adds only these records to
-904ea68. Both revisions rebuild from it with `make signoff`, and their
-hand-off views with `make views`:
+Release 1.0 is commit 555cbfa, which adds only records to commit 904ea68,
+where `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `dde`
+(30 checks) and `dde_eco` (31 checks, frozen included), with every project
+check, the ECO round's report, its self-test and the equivalence check
+passing (run release-1, `runs/release_1.rst`).
 
-| revision | `clk_pix` | sign-off | setup / hold | power | views |
-|---|---|---|---|---|---|
-| base `dde` | 6.430 ns (155.5 MHz) | PASS, release-1 and signoff-5 | +0.595 / +0.091 ns | 253.0 mW | `build/handoff/base` |
-| ECO `dde_eco` | 6.176 ns (161.9 MHz) | PASS, release-1 (signoff-5: all but power, then signoff-5p) | +0.341 / +0.091 ns | 263.3 mW | `build/handoff/eco` |
+Release 1.1, with `dde_173`, is not made yet: it needs one `make signoff`
+of all three revisions from a clean checkout beside the locked limits
+(about 3.5 hours) and then `--release` runs of the three.
+
+| revision | `clk_pix` | line rate | sign-off | setup / hold | power | views |
+|---|---|---|---|---|---|---|
+| base `dde` | 6.430 ns (155.5 MHz) | up to 540 kHz | PASS, release-1 and signoff-5 | +0.595 / +0.091 ns | 253.0 mW | `build/handoff/base` |
+| ECO `dde_eco` | 6.176 ns (161.9 MHz) | up to 562 kHz | PASS, release-1 (signoff-5: all but power, then signoff-5p) | +0.341 / +0.091 ns | 263.3 mW | `build/handoff/eco` |
+| grade `dde_173` | 5.787 ns (172.8 MHz) | up to 600 kHz | PASS, signoff-6 (no release run yet) | +0.042 / +0.091 ns | 280.8 mW | `build/handoff/dde_173` |
 
 The integration notes for the chip are in
 [doc/integration.rst](doc/integration.rst).
@@ -95,13 +110,14 @@ views under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench sign-off (bench, coverage, mutants), the flow at full size through detailed routing with its checks and their self-tests, the early sign-off, equivalence, the four-state check, the scan shift check, the ECO round with its report, self-test and equivalence |
+| `make ci` | the test command: bench sign-off (bench, coverage, mutants), the flow at full size through detailed routing with its checks and their self-tests, the early sign-off, equivalence, the four-state check, the scan shift check, the ECO round with its report, self-test and equivalence, and the speed grade's round with its report and equivalence |
 | `make synth` | synthesis and the area by module |
 | `make place` / `make route` | the flow to placement or detailed routing, each stage a checkpoint |
-| `make gds`, `make views` | the merged GDS, and for each revision the GDS, LEF, Liberty and SPEF per corner, netlist and SDC by mode under `build/handoff/base` and `build/handoff/eco` |
+| `make gds`, `make views` | the merged GDS, and for each revision the GDS, LEF, Liberty and SPEF per corner, netlist and SDC by mode under `build/handoff/base`, `build/handoff/eco` and `build/handoff/dde_173` |
 | `make eco`, `make eco-report`, `make eco-equivalence` | the ECO rounds on the routed base, the cells touched against the limits and the frozen set, and the last round's equivalence with the RTL |
+| `make grade-budget`, `make grade`, `make grade-report`, `make grade-equivalence` | the routed base timed at 5.787 ns by path class, the speed grade's rounds on the ECO revision's last round, the cells touched over both revisions' rounds, and the last round's equivalence with the RTL |
 | `make early` | the early sign-off on the placed database |
-| `make signoff` | everything to GDS, the project's checks, the full sign-off of `dde`, the ECO rounds with their report, its self-test and the equivalence check, the hand-off views of both revisions, then the full sign-off of `dde_eco`; only SIGNOFF PASS passes. `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs |
+| `make signoff` | everything to GDS, the project's checks, the full sign-off of `dde`, the ECO and grade rounds with their reports, self-test and equivalence checks, the hand-off views of the three revisions, then the full sign-off of `dde_eco` and of `dde_173`, one after the other; only SIGNOFF PASS passes. `SIGNOFF_FLAGS=--record` or `--release` is passed to every run, and each run uses 8 cores (`SIGNOFF_JOBS`) |
 | `make xcheck-selftest` | no control output unknown after reset (four-state simulation), and the same run without reset fails |
 | `make scan-check-selftest` | every chain traced and shifted on the routed netlist, and two bad netlists fail |
 | `make check-floorplan-selftest`, `make check-route-selftest` | the floorplan and routing checks, each failing on bad cases |
@@ -129,34 +145,38 @@ the repository.
 
 Open:
 
-- Nothing of the specification's targets is open. What follows is what
-  the runs did not cover, and what stays as found.
-- The full-deck DRC (the kit's main and extra rules) of both layouts ran in
-  signoff-5 at commit 3e6deda. The release runs leave the extra rules out,
-  as sign-off does at a release of this size; the layouts did not change
-  after 3e6deda.
-- The ECO revision's power and IR drop at the ECO period were judged in a
-  run of those two checks (signoff-5p) and in the release run, not in a
-  whole run without the release bars.
+- Release 1.1 is not made. The three revisions have not yet been signed
+  off together by one `make signoff` from a clean checkout, and no
+  `--release` run of `dde_173` exists. `dde` and `dde_eco` were last
+  signed off at commits 3e6deda, 68f7068 and 904ea68; the commits since
+  rebuild both layouts unchanged (the routed base and round 1 DEFs and the
+  base GDS hash the same), but their sign-off was not run again.
+- `dde_173` was judged in signoff-6, one whole run of its configuration in
+  a working checkout whose build folder already held the base, not from a
+  clean checkout.
+- The full-deck DRC of `dde` and `dde_eco` (the kit's main and extra rules)
+  ran in signoff-5 at commit 3e6deda. The release runs leave the extra
+  rules out, as sign-off does at a release of this size.
 - Global routing ends with one gcell edge one track over the adjusted
   capacity (free tracks left), at the east end of row B's west pin
   channel. Moving the Metal5 straps cleared the earlier edge; closing the
   gap mouths to the repairs cleared this one but put another at the east
   edge and cost 1.7% of cell area (runs/route_3.rst).
+- The grade's round 1 logged 77 resizings, and the touched-cell report
+  counts 74 resized instances; the difference was not traced.
 
 Known weaknesses, listed plainly:
 
 - Two mutant survivors are left: the test enable of a lane's weight clock
   gate stuck at 1, and the line timer `since_q` of the input unit without
   its reset. The arguments that neither changes an output under the
-  specification's inputs are written in the test records but not proved
-  formally. For the second, any reset of 17 cycles or more leaves the timer
-  in a state that acts as 0, and the specified minimum is 25; a test with
-  shorter resets catches it but is outside the specification and was not
-  kept. The bench cannot probe the gated clock, since sign-off's design
-  check refuses references into the design.
+  specification's inputs are written in the test records. Formal proofs of
+  each at its unit (SymbiYosys, scan_en low, resets of at least their
+  minimum length) were begun but have not finished, so both stay unproved.
 - Some older bench runs (resets, cdc_apply, cdc_drift, errors) drive
-  pixel resets of 4 cycles, shorter than the specified 160 ns.
+  pixel resets of 4 cycles, shorter than the specified 160 ns. The bench
+  is locked for the speed grade, so this is the first change of the bench
+  after release 1.1.
 - The bench runs at 8 lanes only, and DRIFT_COUNT is checked against the
   model only.
 - The RTL comparison proves most next states; 2,387 compare points rest on
