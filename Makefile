@@ -235,3 +235,5 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 FORCE:
+
+include formal/prove.mk

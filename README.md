@@ -121,6 +121,7 @@ views under `$FLOW_HOME`.
 | `make xcheck-selftest` | no control output unknown after reset (four-state simulation), and the same run without reset fails |
 | `make scan-check-selftest` | every chain traced and shifted on the routed netlist, and two bad netlists fail |
 | `make check-floorplan-selftest`, `make check-route-selftest` | the floorplan and routing checks, each failing on bad cases |
+| `make prove` | formal proofs of the two mutant survivors, each with bad inputs that must fail |
 | `make check-clock-selftest` | the clock report (advance, skew, insertion at both corners against the specification) on the routed base, and on limits that the tree cannot meet, which must fail |
 
 `build/` is where every result goes. Make it a link to a folder outside the
@@ -167,12 +168,18 @@ Open:
 
 Known weaknesses, listed plainly:
 
-- Two mutant survivors are left: the test enable of a lane's weight clock
-  gate stuck at 1, and the line timer `since_q` of the input unit without
-  its reset. The arguments that neither changes an output under the
-  specification's inputs are written in the test records. Formal proofs of
-  each at its unit (SymbiYosys, scan_en low, resets of at least their
-  minimum length) were begun but have not finished, so both stay unproved.
+- Two mutant survivors are left in sign-off's mutant check. `make prove`
+  (SymbiYosys, outside CI, `formal/README.rst`) proves `since_q` without
+  its reset equivalent at the input unit for pixel resets of at least 24
+  cycles (160 ns at the slowest clock), while a 17-cycle reset shows a real
+  difference. It proves the weight clock gate's test enable stuck at 1
+  equivalent only for the lane outputs that reach the block, from 11 cycles
+  after the lane's first weight load. At the lane's own ports the mutant
+  does differ after power-up and after a reset that cuts a load. That proof
+  assumes two properties of the neighbouring units, each proved on its own,
+  and joining them is a written argument. The general reset rule of 4
+  cycles would make the first mutant a real difference; only the 160 ns
+  minimum of the interface makes it equivalent.
 - Some older bench runs (resets, cdc_apply, cdc_drift, errors) drive
   pixel resets of 4 cycles, shorter than the specified 160 ns. The bench
   is locked for the speed grade, so this is the first change of the bench
