@@ -109,7 +109,11 @@ bench run (``+test=...``) or the flow run that covers the case.
        corner parasitics, and the routed base has 0 instances on failing
        paths at 6.176 ns, worst setup +0.340 ns (runs/route_3.rst).
        The ECO revision signed off at 6.176 ns with setup +0.341 ns and
-       0 cells touched (runs/release_1.rst).
+       0 cells touched (runs/release_1.rst). At the speed grade's
+       5.787 ns the routed base missed on 4 lane product-sum endpoints by
+       at most 0.049 ns (119 instances), and one round of sizing, 74 cells
+       or 0.060% of the instances, closed it: setup +0.042 ns by sign-off
+       (runs/eco_173_1.rst, runs/signoff_6.rst).
    * - R-1
      - After reset the pixel side ran on a never-loaded settings copy, so
        line 2 came out with random thresholds, mask and gain.

@@ -81,5 +81,12 @@ Cells touched
     PASS: within the limits, and macros, flip-flops, clock trees, pins and power grid as in the base
 
 The report counts 74 resized instances against the repair's own count of
-77 resizings; the difference was not traced. Equivalence of the round's netlist with the frozen
+77 resizings. The repair's table counts resize steps over its passes: 31
+after its first pass and 77 after its second, so a cell resized in both
+passes counts twice. A comparison of the cell masters in the base DEF and
+the round's DEF finds 74 cells with a new master, 70 larger and 4
+smaller, against the repair's 72 up and 5 down; the difference, 2 steps up
+and 1 down, fits cells resized in both passes (for example one taken up
+twice and one taken up and back down). Which cells these were was not
+traced: the repair does not list its steps. Equivalence of the round's netlist with the frozen
 RTL: EQUIVALENT (``make grade-equivalence``, 234 s).

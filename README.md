@@ -164,7 +164,11 @@ Open:
   gap mouths to the repairs cleared this one but put another at the east
   edge and cost 1.7% of cell area (runs/route_3.rst).
 - The grade's round 1 logged 77 resizings, and the touched-cell report
-  counts 74 resized instances; the difference was not traced.
+  counts 74 resized instances. The repair counts resize steps over two
+  passes, and the base and round DEFs differ in the masters of 74 cells
+  (70 larger, 4 smaller, against 72 up and 5 down logged), which fits cells
+  resized in both passes; which cells they were was not traced
+  (`runs/eco_173_1.rst`).
 
 Known weaknesses, listed plainly:
 
