@@ -258,3 +258,13 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0 (full deck)
      - 1,956,411
      - ``signoff_6.rst``
+   * - signoff-7
+     - 818c811 (clean checkout: route-12, ECO round 1, grade round 1)
+     - ``make signoff SIGNOFF_FLAGS=--record``: dde PASS (29 checks), dde_eco PASS (30), dde_173 PASS (30), full deck; figures as recorded in every digit
+     - +0.595 at 6.430; +0.341 at 6.176; +0.042 at 5.787
+     - 0.0
+     - +0.091
+     - as route-12
+     - 0 (three layouts, full deck)
+     - 1,956,146; 1,956,411 (dde_173)
+     - ``signoff_7.rst``
