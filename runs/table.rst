@@ -268,3 +268,13 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0 (three layouts, full deck)
      - 1,956,146; 1,956,411 (dde_173)
      - ``signoff_7.rst``
+   * - release-2
+     - eee10d5 (as signoff-7)
+     - ``make signoff SIGNOFF_FLAGS=--release``: dde PASS (30 checks), dde_eco PASS (31 checks); dde_173's run ended unfinished, no verdict
+     - +0.595 at 6.430; +0.341 at 6.176
+     - 0.0
+     - +0.091
+     - as route-12
+     - 0 (main rules)
+     - 1,956,146
+     - ``release_2.rst``

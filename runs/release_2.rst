@@ -1,0 +1,45 @@
+Release 1.1 runs (release-2)
+============================
+
+``make signoff SIGNOFF_FLAGS=--release`` on the checkout of signoff-7,
+advanced to commit eee10d5 (which adds only records and documents to
+818c811), with the machine to itself, from 21:24 UTC, 2026-12-24. Every
+flow stage, both revisions' ECO rounds, their GDS and the hand-off views
+were up to date by the content of their inputs, so the layouts are those
+that signoff-7 built from a clean checkout of 818c811. The four-state and
+scan checks passed again, the ECO reports passed, the ECO report's
+self-test failed on its five bad cases as intended, and both equivalence
+checks stood at EQUIVALENT. Then ``signoff run --release`` ran on each
+configuration in turn, 8 cores each.
+
+Base, ``dde`` (21:24 to 22:04)::
+
+    PASS  lock design size structure equiv placement grid antenna crossings coverage macros
+          electrical parasitics corners slack drc bench rtl lvs power routing gatesim clocks
+          exceptions constrained sdc mutants ir goals record
+    PASS  drc          3 of 3 items passed, 1659 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       17 of 17 items passed, 0 s
+    figures: power_mw=252.97 period_ns=6.43 setup_slack_ns=0.59488 hold_slack_ns=0.091078
+    SIGNOFF PASS dde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+ECO revision, ``dde_eco`` (22:04 to 22:46)::
+
+    PASS  lock design size structure equiv antenna grid coverage frozen macros placement
+          parasitics electrical slack corners crossings rtl lvs bench routing exceptions
+          constrained clocks sdc power gatesim mutants drc ir goals record
+    PASS  drc          3 of 3 items passed, 2374 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       17 of 17 items passed, 0 s
+    figures: power_mw=263.27 period_ns=6.176 setup_slack_ns=0.34088 hold_slack_ns=0.091078
+    SIGNOFF PASS dde_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Speed grade, ``dde_173``: its ``--release`` run began at 22:46 and was
+ended unfinished by the end of the working session, so it gave no verdict.
+It still has to run (``signoff run signoff/dde_173.toml -j 8 --release`` on
+this checkout, about 45 minutes with every stage up to date). Until it
+passes, ``dde_173`` is signed off (signoff-6, signoff-7) but not released.
+
+What this run did not cover: the kit's extra DRC rules, which a release of
+this size leaves out. They ran, with no marker, on all three layouts in
+signoff-7 (``signoff_7.rst``), whose layouts this run reused unchanged.

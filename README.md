@@ -10,9 +10,12 @@ block is one flat level with twelve 256x48 SRAM macros, signed off at
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: `dde` and `dde_eco` signed off and released as release 1.0
-(commit 555cbfa); the speed grade `dde_173` at 172.8 MHz is built by a
-timing ECO round and signed off in one whole run (signoff-6, SIGNOFF PASS, 30 checks); release 1.1 is not made yet.**
+**Status: `dde` and `dde_eco` released as release 1.0 (commit 555cbfa).
+All three revisions, with the speed grade `dde_173` at 172.8 MHz, signed
+off together by one `make signoff` from a clean checkout (signoff-7,
+SIGNOFF PASS for each). Release 1.1 is not complete: under the release
+bars `dde` (30 checks) and `dde_eco` (31 checks) passed (release-2), and the `--release` run of `dde_173` is
+still to run.**
 The repository holds no release tag: each release is named by its commit.
 
 Release 1.0: one `make signoff` from a clean checkout of commit 3e6deda
@@ -41,14 +44,16 @@ Figures of `dde` and `dde_eco` come from the sign-off runs signoff-5
 `dde_eco`) and release-1 (commit 904ea68), and the flow records route-12
 and eco-1; all rebuild the same layouts, and the release run gave the same
 figures. Figures of `dde_173` come from run signoff-6 (commit c831ce4)
-and the round record eco-173-1 (commit e3fa81e).
+and the round record eco-173-1 (commit e3fa81e). Run signoff-7 (a clean
+checkout of commit 818c811) rebuilt all three layouts unchanged and
+recorded every figure of the three revisions in every digit as before.
 
 | target | specification | base `dde` | ECO revision `dde_eco` | speed grade `dde_173` | source |
 |---|---|---|---|---|---|
 | pixel clock | 155.5 MHz (6.430 ns) base, 161.9 MHz (6.176 ns) ECO, 172.8 MHz (5.787 ns) grade; slow corner, OCV | setup +0.595 ns, hold +0.091 ns | setup +0.341 ns, hold +0.091 ns | setup +0.042 ns, hold +0.091 ns | runs/signoff_5.rst, runs/signoff_6.rst |
 | register clock | 25 MHz, asynchronous | met in both modes | met in both modes | met in both modes | runs/signoff_5.rst, runs/signoff_6.rst |
 | scan shift | 25 MHz | setup +2.114 ns, hold +0.091 ns; 17 chains shifted on the routed netlist | the same | the same timing; chains as in the base (frozen) | runs/signoff_5.rst, `make scan-check` |
-| sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5); PASS under the release bars, 30 checks (release-1) | 28 checks PASS in signoff-5, power and IR drop PASS in signoff-5p; PASS under the release bars, 31 checks (release-1) | PASS, 30 checks (signoff-6) | runs/signoff_5.rst, runs/release_1.rst, runs/signoff_6.rst |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5, signoff-7); PASS under the release bars, 30 checks (release-1, release-2) | PASS, 30 checks (signoff-7); PASS under the release bars, 31 checks (release-1, release-2) | PASS, 30 checks (signoff-6, signoff-7); no release run yet | runs/signoff_7.rst, runs/release_2.rst, runs/release_1.rst, runs/signoff_6.rst |
 | throughput | 1 pixel per lane per cycle | 1.0 | 1.0 | 1.0 | runs/signoff_5.rst, runs/signoff_6.rst |
 | latency | at most 15 cycles | 14 | 14 | 14 | runs/signoff_5.rst, runs/signoff_6.rst |
 | bench | self-checking, mutants, coverage | 12 runs pass; mutants 96.7% and 95% of control; lines and branches 100% | the same | the same bench and RTL | runs/signoff_5.rst, runs/signoff_6.rst |
@@ -88,15 +93,23 @@ where `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `dde`
 check, the ECO round's report, its self-test and the equivalence check
 passing (run release-1, `runs/release_1.rst`).
 
-Release 1.1, with `dde_173`, is not made yet: it needs one `make signoff`
-of all three revisions from a clean checkout beside the locked limits
-(about 3.5 hours) and then `--release` runs of the three.
+Release 1.1, with `dde_173`, is not complete. At commit 818c811, one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout beside the
+locked limits rebuilt everything and gave SIGNOFF PASS for `dde`
+(29 checks), `dde_eco` (30) and `dde_173` (30), with every project check,
+both revisions' ECO reports, the self-test and both equivalence checks
+passing (run signoff-7, `runs/signoff_7.rst`, 4 h 30 min). Then `make
+signoff SIGNOFF_FLAGS=--release` at commit eee10d5, which adds only records
+and documents, gave SIGNOFF PASS under the release bars for `dde` (30 checks) and `dde_eco` (31 checks) (run
+release-2, `runs/release_2.rst`); the session ended before the `--release`
+run of `dde_173`, which needs about 45 minutes with every stage up to date.
+No commit is named release 1.1 until that run passes.
 
 | revision | `clk_pix` | line rate | sign-off | setup / hold | power | views |
 |---|---|---|---|---|---|---|
-| base `dde` | 6.430 ns (155.5 MHz) | up to 540 kHz | PASS, release-1 and signoff-5 | +0.595 / +0.091 ns | 253.0 mW | `build/handoff/base` |
-| ECO `dde_eco` | 6.176 ns (161.9 MHz) | up to 562 kHz | PASS, release-1 (signoff-5: all but power, then signoff-5p) | +0.341 / +0.091 ns | 263.3 mW | `build/handoff/eco` |
-| grade `dde_173` | 5.787 ns (172.8 MHz) | up to 600 kHz | PASS, signoff-6 (no release run yet) | +0.042 / +0.091 ns | 280.8 mW | `build/handoff/dde_173` |
+| base `dde` | 6.430 ns (155.5 MHz) | up to 540 kHz | PASS, release-2, signoff-7, release-1 | +0.595 / +0.091 ns | 253.0 mW | `build/handoff/base` |
+| ECO `dde_eco` | 6.176 ns (161.9 MHz) | up to 562 kHz | PASS, release-2, signoff-7, release-1 | +0.341 / +0.091 ns | 263.3 mW | `build/handoff/eco` |
+| grade `dde_173` | 5.787 ns (172.8 MHz) | up to 600 kHz | PASS, signoff-7 and signoff-6 (no release run yet) | +0.042 / +0.091 ns | 280.8 mW | `build/handoff/dde_173` |
 
 The integration notes for the chip are in
 [doc/integration.rst](doc/integration.rst).
@@ -146,18 +159,13 @@ the repository.
 
 Open:
 
-- Release 1.1 is not made. The three revisions have not yet been signed
-  off together by one `make signoff` from a clean checkout, and no
-  `--release` run of `dde_173` exists. `dde` and `dde_eco` were last
-  signed off at commits 3e6deda, 68f7068 and 904ea68; the commits since
-  rebuild both layouts unchanged (the routed base and round 1 DEFs and the
-  base GDS hash the same), but their sign-off was not run again.
-- `dde_173` was judged in signoff-6, one whole run of its configuration in
-  a working checkout whose build folder already held the base, not from a
+- Release 1.1 is not complete: the `--release` run of `dde_173` has not
+  run (`signoff run signoff/NAME.toml -j 8 --release` on the checkout of
+  signoff-7, about 40 minutes each). All three passed signoff-7 from a
   clean checkout.
-- The full-deck DRC of `dde` and `dde_eco` (the kit's main and extra rules)
-  ran in signoff-5 at commit 3e6deda. The release runs leave the extra
-  rules out, as sign-off does at a release of this size.
+- The release runs leave the kit's extra DRC rules out, as sign-off does
+  at a release of this size. The full deck (main and extra rules) ran on
+  all three layouts in signoff-7 with no marker.
 - Global routing ends with one gcell edge one track over the adjusted
   capacity (free tracks left), at the east end of row B's west pin
   channel. Moving the Metal5 straps cleared the earlier edge; closing the
