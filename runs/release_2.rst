@@ -34,11 +34,25 @@ ECO revision, ``dde_eco`` (22:04 to 22:46)::
     figures: power_mw=263.27 period_ns=6.176 setup_slack_ns=0.34088 hold_slack_ns=0.091078
     SIGNOFF PASS dde_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Speed grade, ``dde_173``: its ``--release`` run began at 22:46 and was
-ended unfinished by the end of the working session, so it gave no verdict.
-It still has to run (``signoff run signoff/dde_173.toml -j 8 --release`` on
-this checkout, about 45 minutes with every stage up to date). Until it
-passes, ``dde_173`` is signed off (signoff-6, signoff-7) but not released.
+Speed grade, ``dde_173``: its first ``--release`` run, from 22:46, was
+ended unfinished by the end of that working session and gave no verdict.
+It ran again from 23:14 to 23:59 UTC, 2026-12-24, on the same checkout at
+eee10d5, with no file of the build written since the make above
+except sign-off's own logs (``signoff run signoff/dde_173.toml
+-j 8 --release``, the machine to itself)::
+
+    PASS  lock design size structure equiv antenna placement grid frozen bench coverage
+          parasitics electrical slack corners macros crossings rtl routing power drc
+          exceptions constrained clocks sdc gatesim mutants lvs ir goals record
+    PASS  frozen       6 of 6 items passed, 452 s
+    PASS  drc          3 of 3 items passed, 1602 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       17 of 17 items passed, 0 s
+    figures: power_mw=280.8 period_ns=5.787 setup_slack_ns=0.041782 hold_slack_ns=0.091059
+    SIGNOFF PASS dde_173: 31 passed; not applicable: rebuilt, levels, faults
+
+With this, all three revisions pass under the release bars at eee10d5,
+from the layouts that signoff-7 rebuilt from a clean checkout.
 
 What this run did not cover: the kit's extra DRC rules, which a release of
 this size leaves out. They ran, with no marker, on all three layouts in

@@ -10,12 +10,12 @@ block is one flat level with twelve 256x48 SRAM macros, signed off at
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: `dde` and `dde_eco` released as release 1.0 (commit 555cbfa).
-All three revisions, with the speed grade `dde_173` at 172.8 MHz, signed
-off together by one `make signoff` from a clean checkout (signoff-7,
-SIGNOFF PASS for each). Release 1.1 is not complete: under the release
-bars `dde` (30 checks) and `dde_eco` (31 checks) passed (release-2), and the `--release` run of `dde_173` is
-still to run.**
+**Status: release 1.1 holds all three revisions: the base `dde`
+(155.5 MHz), the ECO revision `dde_eco` (161.9 MHz) and the speed grade
+`dde_173` (172.8 MHz). One `make signoff` from a clean checkout signed off
+all three (signoff-7, SIGNOFF PASS for each), and all three passed under
+the release bars at commit eee10d5 (release-2: 30, 31 and 31 checks).
+Release 1.0 (commit 555cbfa) held `dde` and `dde_eco`.**
 The repository holds no release tag: each release is named by its commit.
 
 Release 1.0: one `make signoff` from a clean checkout of commit 3e6deda
@@ -44,7 +44,8 @@ Figures of `dde` and `dde_eco` come from the sign-off runs signoff-5
 `dde_eco`) and release-1 (commit 904ea68), and the flow records route-12
 and eco-1; all rebuild the same layouts, and the release run gave the same
 figures. Figures of `dde_173` come from run signoff-6 (commit c831ce4)
-and the round record eco-173-1 (commit e3fa81e). Run signoff-7 (a clean
+and the round record eco-173-1 (commit e3fa81e); release-2 (commit
+eee10d5) gave the same. Run signoff-7 (a clean
 checkout of commit 818c811) rebuilt all three layouts unchanged and
 recorded every figure of the three revisions in every digit as before.
 
@@ -53,7 +54,7 @@ recorded every figure of the three revisions in every digit as before.
 | pixel clock | 155.5 MHz (6.430 ns) base, 161.9 MHz (6.176 ns) ECO, 172.8 MHz (5.787 ns) grade; slow corner, OCV | setup +0.595 ns, hold +0.091 ns | setup +0.341 ns, hold +0.091 ns | setup +0.042 ns, hold +0.091 ns | runs/signoff_5.rst, runs/signoff_6.rst |
 | register clock | 25 MHz, asynchronous | met in both modes | met in both modes | met in both modes | runs/signoff_5.rst, runs/signoff_6.rst |
 | scan shift | 25 MHz | setup +2.114 ns, hold +0.091 ns; 17 chains shifted on the routed netlist | the same | the same timing; chains as in the base (frozen) | runs/signoff_5.rst, `make scan-check` |
-| sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5, signoff-7); PASS under the release bars, 30 checks (release-1, release-2) | PASS, 30 checks (signoff-7); PASS under the release bars, 31 checks (release-1, release-2) | PASS, 30 checks (signoff-6, signoff-7); no release run yet | runs/signoff_7.rst, runs/release_2.rst, runs/release_1.rst, runs/signoff_6.rst |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5, signoff-7); PASS under the release bars, 30 checks (release-1, release-2) | PASS, 30 checks (signoff-7); PASS under the release bars, 31 checks (release-1, release-2) | PASS, 30 checks (signoff-6, signoff-7); PASS under the release bars, 31 checks (release-2) | runs/signoff_7.rst, runs/release_2.rst, runs/release_1.rst, runs/signoff_6.rst |
 | throughput | 1 pixel per lane per cycle | 1.0 | 1.0 | 1.0 | runs/signoff_5.rst, runs/signoff_6.rst |
 | latency | at most 15 cycles | 14 | 14 | 14 | runs/signoff_5.rst, runs/signoff_6.rst |
 | bench | self-checking, mutants, coverage | 12 runs pass; mutants 96.7% and 95% of control; lines and branches 100% | the same | the same bench and RTL | runs/signoff_5.rst, runs/signoff_6.rst |
@@ -93,23 +94,26 @@ where `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `dde`
 check, the ECO round's report, its self-test and the equivalence check
 passing (run release-1, `runs/release_1.rst`).
 
-Release 1.1, with `dde_173`, is not complete. At commit 818c811, one
+Release 1.1, with `dde_173`, is the commit that records the last run of
+release-2; it adds only records and README text to commit eee10d5, the
+commit of that run. At commit 818c811, one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout beside the
 locked limits rebuilt everything and gave SIGNOFF PASS for `dde`
 (29 checks), `dde_eco` (30) and `dde_173` (30), with every project check,
 both revisions' ECO reports, the self-test and both equivalence checks
 passing (run signoff-7, `runs/signoff_7.rst`, 4 h 30 min). Then `make
 signoff SIGNOFF_FLAGS=--release` at commit eee10d5, which adds only records
-and documents, gave SIGNOFF PASS under the release bars for `dde` (30 checks) and `dde_eco` (31 checks) (run
-release-2, `runs/release_2.rst`); the session ended before the `--release`
-run of `dde_173`, which needs about 45 minutes with every stage up to date.
-No commit is named release 1.1 until that run passes.
+and documents to 818c811, gave SIGNOFF PASS under the release bars for
+`dde` (30 checks) and `dde_eco` (31 checks, frozen included). The
+`--release` run of `dde_173`, ended unfinished once by the end of a working
+session, ran again by itself on the same build and gave SIGNOFF PASS with
+31 checks, frozen included (run release-2, `runs/release_2.rst`).
 
 | revision | `clk_pix` | line rate | sign-off | setup / hold | power | views |
 |---|---|---|---|---|---|---|
 | base `dde` | 6.430 ns (155.5 MHz) | up to 540 kHz | PASS, release-2, signoff-7, release-1 | +0.595 / +0.091 ns | 253.0 mW | `build/handoff/base` |
 | ECO `dde_eco` | 6.176 ns (161.9 MHz) | up to 562 kHz | PASS, release-2, signoff-7, release-1 | +0.341 / +0.091 ns | 263.3 mW | `build/handoff/eco` |
-| grade `dde_173` | 5.787 ns (172.8 MHz) | up to 600 kHz | PASS, signoff-7 and signoff-6 (no release run yet) | +0.042 / +0.091 ns | 280.8 mW | `build/handoff/dde_173` |
+| grade `dde_173` | 5.787 ns (172.8 MHz) | up to 600 kHz | PASS, release-2, signoff-7, signoff-6 | +0.042 / +0.091 ns | 280.8 mW | `build/handoff/dde_173` |
 
 The integration notes for the chip are in
 [doc/integration.rst](doc/integration.rst).
@@ -159,10 +163,6 @@ the repository.
 
 Open:
 
-- Release 1.1 is not complete: the `--release` run of `dde_173` has not
-  run (`signoff run signoff/NAME.toml -j 8 --release` on the checkout of
-  signoff-7, about 40 minutes each). All three passed signoff-7 from a
-  clean checkout.
 - The release runs leave the kit's extra DRC rules out, as sign-off does
   at a release of this size. The full deck (main and extra rules) ran on
   all three layouts in signoff-7 with no marker.
@@ -194,8 +194,9 @@ Known weaknesses, listed plainly:
   minimum of the interface makes it equivalent.
 - Some older bench runs (resets, cdc_apply, cdc_drift, errors) drive
   pixel resets of 4 cycles, shorter than the specified 160 ns. The bench
-  is locked for the speed grade, so this is the first change of the bench
-  after release 1.1.
+  and the model are held in the locked set since the speed grade, and
+  stay as they are in release 1.1; this is the first change of the bench
+  once that set allows one.
 - The bench runs at 8 lanes only, and DRIFT_COUNT is checked against the
   model only.
 - The RTL comparison proves most next states; 2,387 compare points rest on
