@@ -10,7 +10,7 @@ block is one flat level with twelve 256x48 SRAM macros, signed off at
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: release 1.1 holds all three revisions: the base `dde`
+**Status: release 1.1 (commit c14f127) holds all three revisions: the base `dde`
 (155.5 MHz), the ECO revision `dde_eco` (161.9 MHz) and the speed grade
 `dde_173` (172.8 MHz). One `make signoff` from a clean checkout signed off
 all three (signoff-7, SIGNOFF PASS for each), and all three passed under
@@ -94,8 +94,8 @@ where `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `dde`
 check, the ECO round's report, its self-test and the equivalence check
 passing (run release-1, `runs/release_1.rst`).
 
-Release 1.1, with `dde_173`, is the commit that records the last run of
-release-2; it adds only records and README text to commit eee10d5, the
+Release 1.1, with `dde_173`, is commit c14f127, which records the last run
+of release-2 and adds only records and README text to commit eee10d5, the
 commit of that run. At commit 818c811, one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout beside the
 locked limits rebuilt everything and gave SIGNOFF PASS for `dde`
