@@ -86,7 +86,10 @@ after its first pass and 77 after its second, so a cell resized in both
 passes counts twice. A comparison of the cell masters in the base DEF and
 the round's DEF finds 74 cells with a new master, 70 larger and 4
 smaller, against the repair's 72 up and 5 down; the difference, 2 steps up
-and 1 down, fits cells resized in both passes (for example one taken up
-twice and one taken up and back down). Which cells these were was not
-traced: the repair does not list its steps. Equivalence of the round's netlist with the frozen
+and 1 down, fits cells resized in both passes. If no cell took three
+steps, the counts allow either three cells with two steps each, none back
+at its first master, or two such cells, one of them back at its first
+master (and so not among the 74). Which cells these were was not traced: the repair does not list
+its steps, and neither its verbose option nor a limit on its passes split
+them in a repeat of its setup repair outside the flow. Equivalence of the round's netlist with the frozen
 RTL: EQUIVALENT (``make grade-equivalence``, 234 s).

@@ -174,8 +174,10 @@ Open:
 - The grade's round 1 logged 77 resizings, and the touched-cell report
   counts 74 resized instances. The repair counts resize steps over two
   passes, and the base and round DEFs differ in the masters of 74 cells
-  (70 larger, 4 smaller, against 72 up and 5 down logged), which fits cells
-  resized in both passes; which cells they were was not traced
+  (70 larger, 4 smaller, against 72 up and 5 down logged), which fits
+  cells resized in both passes (three, or two with one back at its first
+  master, if no cell took three steps); which cells they were was not
+  traced
   (`runs/eco_173_1.rst`).
 
 Known weaknesses, listed plainly:
