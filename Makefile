@@ -19,6 +19,7 @@ export PDK_ROOT ?= /opt/pdk
 include tools/flow.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/lanes.mk
 include eco/eco.mk
 
 STAMP := scripts/stamp.sh

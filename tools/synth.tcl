@@ -34,7 +34,13 @@ foreach line [split [read $handle] \n] {
     lappend sources $line
 }
 close $handle
-read_rtl -top $top {*}$sources
+
+# Set the lane count only when one is given
+set rtl_options {}
+if {[info exists ::env(SYNTH_LANES)] && $::env(SYNTH_LANES) ne ""} {
+    lappend rtl_options -parameter LANES=$::env(SYNTH_LANES)
+}
+read_rtl -top $top {*}$rtl_options {*}$sources
 
 # registers as written, hierarchy kept for the area report
 set_register_policy keep
