@@ -65,3 +65,22 @@ scan-check-selftest: scan-check
 		echo "scan-check-selftest: a shortened chain passed" >&2; exit 1; fi
 	@grep -q 'scan_trace: FAIL' $(SCAN_DIR)/short_chain/trace.log
 	@echo "scan-check-selftest: the cut enable and the shortened chain failed, the routed netlist passed"
+
+# Bench runs at the three pixel periods and at 5 to 7 lanes, beside sign-off's twelve at 8 lanes
+BENCH_RUNS_DIR = $(BUILD_DIR)/bench_runs
+BENCH_RUNS_JOBS = 8
+BENCH_SIM_ARGS = $(SIM_CELLS) $(SIM_SRAM) $(RTL_FILES) model/dde_model.sv tb/dde_tb.sv tb/dde_tb_lanes.sv \
+	+incdir+tb --top dde_tb --top dde_tb_lanes --timescale 1ns/1ps --threads 1
+
+.PHONY: bench-runs bench-runs-selftest
+
+bench-runs:
+	tools/bench_runs.sh tb/bench_runs.txt $(BENCH_RUNS_DIR) $(BENCH_RUNS_JOBS) $(BENCH_SIM_ARGS)
+
+# Resets one cycle short must fail on the reset monitor
+bench-runs-selftest: bench-runs
+	tools/bench_runs.sh tb/bench_runs_bad.txt $(BENCH_RUNS_DIR)/bad $(BENCH_RUNS_JOBS) $(BENCH_SIM_ARGS)
+	@for log in $(BENCH_RUNS_DIR)/bad/*.log; do \
+		grep -q 'rst_pix_n held for' $$log && grep -q 'rst_reg_n held for' $$log || \
+			{ echo "bench-runs-selftest: $$log shows no reset monitor failure" >&2; exit 1; }; done
+	@echo "bench-runs-selftest: the short resets failed on the reset monitor, every listed run passed"
