@@ -60,7 +60,7 @@ image-routed: $(FLOW_DIR)/image_routed.stamp
 gds: $(FLOW_DIR)/gds.stamp
 views: $(HANDOFF_DIR)/base.stamp $(HANDOFF_DIR)/eco.stamp $(HANDOFF_DIR)/dde_173.stamp
 flow-ci: route-report check-floorplan check-route
-ci: bench-signoff flow-ci check-floorplan-selftest check-route-selftest check-clock-selftest early equivalence xcheck-selftest \
+ci: bench-signoff bench-runs-selftest flow-ci check-floorplan-selftest check-route-selftest check-clock-selftest early equivalence xcheck-selftest \
 	scan-check-selftest eco-report eco-report-selftest eco-equivalence grade-report grade-equivalence
 
 $(SYNTH_DIR)/synth.stamp: FORCE

@@ -59,7 +59,7 @@
    "+test=regs",
    "+test=apply",
    "+test=resets",
-   "+test=cdc_apply",
+   "+test=cdc_apply +reset_length=random",
    "+test=cdc_drift",
    "+test=errors",
    "+test=edges",

@@ -283,13 +283,15 @@ package dde_check_pkg;
 
 endpackage
 
-module dde_tb;
+module dde_tb #(
+    parameter int LANES = 8
+);
   import dde_model_pkg::*;
   import dde_check_pkg::*;
 
-  localparam int LANES = 8;
   localparam int PIXEL_BITS = 12 * LANES;
   localparam int DIFF_BITS = 14 * LANES;
+  localparam int LATENCY_LIMIT = 15;
 
   // register map
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -456,6 +458,8 @@ module dde_tb;
   int latency_max;
   int edge_latency[4];
   int primed_beats;
+  int seam_outputs[LANES][4];
+  int seam_nonzero[LANES][4];
 
   initial begin
     checking = 0;
@@ -464,7 +468,31 @@ module dde_tb;
     latency_max = -1;
     primed_beats = 0;
     foreach (edge_latency[i]) edge_latency[i] = -1;
+    clear_seam_counts();
   end
+
+  function automatic void clear_seam_counts();
+    foreach (seam_outputs[k, i]) begin
+      seam_outputs[k][i] = 0;
+      seam_nonzero[k][i] = 0;
+    end
+  endfunction
+
+  // Count outputs and nonzero differences at the four seam columns of each lane
+  function automatic void count_seam_columns(int column, logic [DIFF_BITS-1:0] data);
+    int index;
+    case (column)
+      0: index = 0;
+      1: index = 1;
+      254: index = 2;
+      255: index = 3;
+      default: return;
+    endcase
+    for (int k = 0; k < LANES; k++) begin
+      seam_outputs[k][index]++;
+      if (data[14*k +: 14] != 0) seam_nonzero[k][index]++;
+    end
+  endfunction
 
   function automatic string lane_text(logic [DIFF_BITS-1:0] data, int k);
     return $sformatf("e %0d flag %0d", $signed(data[14*k +: 13]), data[14*k+13]);
@@ -545,6 +573,7 @@ module dde_tb;
           if (column == 1) edge_latency[1] = latency;
           if (column == 254) edge_latency[2] = latency;
           if (column == 255) edge_latency[3] = latency;
+          count_seam_columns(column, data);
         end
       end
       foreach (board.candidates[i])
@@ -874,10 +903,51 @@ module dde_tb;
 
   // Resets
 
+  localparam real PIXEL_RESET_NS = 160.0;
+  localparam int REGISTER_RESET_CYCLES = 4;
+
+  bit random_reset_lengths;
+
   // Shortest rst_pix_n that the interface allows, 160 ns in whole clk_pix cycles
   function automatic int pixel_reset_minimum();
-    return int'($ceil(160.0 / pix_period));
+    return int'($ceil(PIXEL_RESET_NS / pix_period));
   endfunction
+
+  // Reset lengths of a run: the minimum, or with +reset_length=random up to three times it
+  function automatic int pixel_reset_length();
+    if (!random_reset_lengths) return pixel_reset_minimum();
+    return pixel_reset_minimum() + rng_range(0, 2 * pixel_reset_minimum());
+  endfunction
+
+  function automatic int register_reset_length();
+    if (!random_reset_lengths) return REGISTER_RESET_CYCLES;
+    return REGISTER_RESET_CYCLES + rng_range(0, 2 * REGISTER_RESET_CYCLES);
+  endfunction
+
+  // Reset monitor
+  // Every reset that a run drives must last its specified minimum, so a run with a short
+  // reset fails here rather than passing on an untested case.
+  realtime pixel_reset_fall;
+  realtime register_reset_fall;
+
+  initial begin
+    pixel_reset_fall = 0.0;
+    register_reset_fall = 0.0;
+  end
+
+  always @(negedge rst_pix_n) pixel_reset_fall = $realtime;
+
+  always @(posedge rst_pix_n)
+    if ($realtime - pixel_reset_fall < PIXEL_RESET_NS - 0.001)
+      fail($sformatf("rst_pix_n held for %0.3f ns, less than %0.0f ns",
+                     $realtime - pixel_reset_fall, PIXEL_RESET_NS));
+
+  always @(negedge rst_reg_n) register_reset_fall = $realtime;
+
+  always @(posedge rst_reg_n)
+    if ($realtime - register_reset_fall < REGISTER_RESET_CYCLES * REG_PERIOD - 0.001)
+      fail($sformatf("rst_reg_n held for %0.3f ns, less than %0d clk_reg cycles",
+                     $realtime - register_reset_fall, REGISTER_RESET_CYCLES));
 
   task automatic pixel_reset(input int cycles);
     @(negedge clk_pix);
@@ -933,6 +1003,7 @@ module dde_tb;
 
   int ref_line;
   int drv_position;
+  int snapshot_lines;
   longint last_beat_ps;
   longint slot_ps;
   int line_left[LANES][256];
@@ -1162,6 +1233,7 @@ module dde_tb;
         if (beat == 255) begin
           last_beat_ps = now_ps() + longint'(pix_period * 500.0);
           slot_ps = last_beat_ps + longint'(pix_period * 1000.0 * SLOT_DELAY);
+          if (cfg.refs_on) snapshot_lines++;
         end
         beat++;
       end
@@ -1225,6 +1297,7 @@ module dde_tb;
     drive_idle();
     ref_line = 0;
     drv_position = 0;
+    snapshot_lines = 0;
     last_beat_ps = 0;
     slot_ps = 0;
     defect_rate = 0;
@@ -1292,6 +1365,7 @@ module dde_tb;
     drive_idle();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_reset_lengths = $test$plusargs("reset_length=random");
     rng_state = rng_state ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     void'(rng32());
     watchdog_ns = 1_000_000;

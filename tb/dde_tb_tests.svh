@@ -60,6 +60,21 @@
     read_status(value);
   endtask
 
+  // DRIFT_COUNT must have moved by the lines sent since count_before, with no reset between
+  task automatic expect_count_of_lines(input logic [31:0] count_before, input int lines_before);
+    logic [31:0] count_after;
+    longint ack_ps;
+    int moved, sent;
+    wait_ps(slot_ps + SNAPSHOT_LAG_PS);
+    reg_read(ADDR_DRIFT_COUNT, count_after, ack_ps);
+    board.check_drift_count(count_after, ack_ps);
+    moved = int'(16'(count_after[15:0] - count_before[15:0]));
+    sent = (snapshot_lines - lines_before) % 65536;
+    $display("  DRIFT_COUNT moved by %0d over %0d complete lines sent", moved, sent);
+    if (moved != sent)
+      fail($sformatf("DRIFT_COUNT moved by %0d, the bench sent %0d complete lines", moved, sent));
+  endtask
+
   // Loop gain word that gives a per-line loop gain near `target` on the current scene
   function automatic logic [31:0] tracker_gain(real target, int line_index);
     real energy[2];
@@ -122,6 +137,9 @@
              output_count, primed_beats, latency_min, latency_max);
     if (latency_min != latency_max) fail("latency varies");
     if (latency_max != LATENCY) fail($sformatf("latency %0d, specified %0d", latency_max, LATENCY));
+    if (latency_max > LATENCY_LIMIT)
+      fail($sformatf("latency %0d, limit %0d", latency_max, LATENCY_LIMIT));
+    expect_count_of_lines(0, 0);
     $display("FIGURE lane_pixels_per_cycle %0.3f", ratio);
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
@@ -177,6 +195,7 @@
     for (int r = 0; r < 2; r++)
       expect_drift_near(r, shift_x[r] + drift_x[r] * ref_line, shift_y[r] + drift_y[r] * ref_line,
                         0.1);
+    expect_count_of_lines(0, 0);
     expect_errors_clean();
   endtask
 
@@ -317,7 +336,7 @@
 
     // (1) a set applied before the stream starts waits and takes the first slot
     $display("apply: a set applied before the stream starts");
-    pixel_reset(6);
+    pixel_reset(pixel_reset_length());
     idle_cycles(10);
     apply(1);
     repeat (10) begin
@@ -447,7 +466,7 @@
         rst_pix_n = 0;
         reg_store(ADDR_THRESH, thresh_word(75, 85));
         apply(1);
-        repeat (20) @(negedge clk_pix);
+        repeat (pixel_reset_length()) @(negedge clk_pix);
         rst_pix_n = 1;
       end
     join
@@ -484,7 +503,7 @@
       send_lines(3, 1);
       begin
         wait_position(ref_line, 30);
-        pixel_reset(4);
+        pixel_reset(pixel_reset_minimum());
         reg_access(0, ADDR_STATUS, 0, value, ack_ps, 1);
         board.check_status(value, ack_ps);
         wait_ps(now_ps() + SNAPSHOT_LAG_PS);
@@ -502,7 +521,7 @@
                     32'h0765_1234, 32'h3);
         @(negedge clk_reg);
         register_reset_assert();
-        repeat (4) @(negedge clk_reg);
+        repeat (REGISTER_RESET_CYCLES) @(negedge clk_reg);
         register_reset_release();
         reg_access(0, ADDR_THRESH, 0, value, ack_ps, 1);
         if (value !== 32'h0100_0100) fail($sformatf("THRESH %h after minimum rst_reg_n", value));
@@ -516,8 +535,8 @@
       begin
         wait_position(ref_line, 200);
         fork
-          pixel_reset(4);
-          register_reset(4);
+          pixel_reset(pixel_reset_minimum());
+          register_reset(REGISTER_RESET_CYCLES);
         join
         reg_access(0, ADDR_ID, 0, value, ack_ps, 1);
         if (value !== (32'hDDE0_0000 | LANES)) fail("ID after both resets");
@@ -612,7 +631,9 @@
               repeat (trial) @(negedge clk_reg);
               #(real'(trial % 4) * 9.0);
               register_reset_assert();
-              repeat (4) @(negedge clk_reg);
+
+              // a reset that falls between edges takes one edge more to cover its minimum
+              repeat (register_reset_length() + (trial % 4 != 0)) @(negedge clk_reg);
               register_reset_release();
             end
           join
@@ -641,7 +662,7 @@
               while (apply_acks <= acks) @(apply_ack_event);
               repeat (2 * trial) @(negedge clk_pix);
               reset_ps = now_ps();
-              pixel_reset(4);
+              pixel_reset(pixel_reset_length());
             end
           join
           trial_reset_ps = reset_ps - last_apply_ack_ps;
@@ -655,9 +676,13 @@
     drain();
   endtask
 
+  localparam real DRIFT_TRANSFER_NS = 400.0;
+
   task automatic test_cdc_drift();
     logic [31:0] value;
     longint ack_ps;
+    int drift_trials;
+    watchdog_ns = 2_000_000;
     scene_waves(700.0);
     defect_rate = 0;
     program_set(thresh_word(200, 200), gain_word(160, 6, 160, 6), 0, 0, 32'hF);
@@ -675,7 +700,7 @@
           wait_ps(slot_ps + (trial - 2) * 40_000 + (trial % 4) * 7_000);
           @(negedge clk_reg);
           register_reset_assert();
-          repeat (4) @(negedge clk_reg);
+          repeat (register_reset_length()) @(negedge clk_reg);
           register_reset_release();
           reg_access(0, ADDR_DRIFT_L, 0, value, ack_ps, 1);
           if (!board.drift_allowed(0, value, ack_ps)) fail($sformatf("DRIFT_L %h after cut", value));
@@ -687,14 +712,17 @@
       read_drift_now();
     end
 
-    $display("cdc: rst_pix_n in each cycle of a drift transfer");
-    for (int trial = 0; trial < 20; trial++) begin
+    // The sweep starts 6 cycles ahead of the slot and runs past the transfer's end, which
+    // comes within about 330 ns of the slot at each of the three pixel periods.
+    drift_trials = 6 + int'($ceil(DRIFT_TRANSFER_NS / pix_period));
+    $display("cdc: rst_pix_n in each clk_pix cycle of a drift transfer, %0d trials", drift_trials);
+    for (int trial = 0; trial < drift_trials; trial++) begin
       fork
         send_lines(4, 1);
         begin
           wait_position(ref_line, 257);
-          wait_pixel_ps(slot_ps + longint'((trial - 2) * 3 * pix_period * 1000.0));
-          pixel_reset(4);
+          wait_pixel_ps(slot_ps + longint'((trial - 6) * pix_period * 1000.0));
+          pixel_reset(pixel_reset_length());
           repeat (4) read_drift_now();
           program_set(thresh_word(200, 200), gain_word(160, 6, 160, 6), 0, 0, 32'hF);
           apply(0);
@@ -713,7 +741,7 @@
     $display("errors: rst_pix_n released for beat %0d", beat);
     @(negedge clk_pix);
     rst_pix_n = 0;
-    idle_cycles(8);
+    idle_cycles(pixel_reset_length());
 
     // the synchronizer holds the reset for two edges after the release
     if (beat < 2) begin
@@ -860,7 +888,7 @@
 
     // a whole scan: reference-only first line, test one line behind
     $display("errors: scan with a reference-only first line");
-    pixel_reset(6);
+    pixel_reset(pixel_reset_length());
     idle_cycles(20);
     clear_status(32'h8000);
     program_working_set(128, 6);
@@ -1056,7 +1084,7 @@
   task automatic pixel_reset_before_lines(input int lines);
     @(negedge clk_pix);
     rst_pix_n = 0;
-    repeat (pixel_reset_minimum() - 1) @(negedge clk_pix);
+    repeat (pixel_reset_length() - 1) @(negedge clk_pix);
     fork
       send_lines(lines, 1);
       begin
@@ -1066,14 +1094,15 @@
     join
   endtask
 
-  // Both resets held for their minimum length from the start state
+  // Both resets held for their minimum length, or random lengths, from the start state
   task automatic start_minimum();
     logic [31:0] value;
     bench_defaults();
-    $display("start: both resets at their minimum length, then an ID read and a start-of-line");
+    $display("start: both resets at %s, then an ID read and a start-of-line",
+             random_reset_lengths ? "random lengths from their minimum" : "their minimum length");
     fork
       begin
-        repeat (pixel_reset_minimum() - 1) @(negedge clk_pix);
+        repeat (pixel_reset_length() - 1) @(negedge clk_pix);
         fork
           send_line(normal_line(1));
           begin
@@ -1084,7 +1113,7 @@
         join
       end
       begin
-        repeat (4) @(negedge clk_reg);
+        repeat (register_reset_length()) @(negedge clk_reg);
         register_reset_release();
         access_after_register_reset(0, ADDR_ID, 0, value);
         if (value !== (32'hDDE0_0000 | LANES))
@@ -1122,9 +1151,12 @@
     clear_status(32'h8000);
   endtask
 
+  localparam real SETTINGS_TRANSFER_NS = 263.0;
+
   task automatic test_reset_cuts();
     logic [31:0] value, unused;
     longint ack_ps, unused_ps, cut_slot_ps;
+    int settings_trials;
     watchdog_ns = 2_000_000;
     scene_waves(600.0);
     scene_shift(0, 0.4, -0.3, 0.0, 0.0);
@@ -1143,7 +1175,7 @@
       begin
         wait_position(ref_line, 100);
         fork
-          pixel_reset(pixel_reset_minimum());
+          pixel_reset(pixel_reset_length());
           begin
             check_register(ADDR_THRESH);
             read_drift_now();
@@ -1174,7 +1206,7 @@
         wait_position(ref_line, 60);
         @(negedge clk_reg);
         register_reset_assert();
-        repeat (4) @(negedge clk_reg);
+        repeat (register_reset_length()) @(negedge clk_reg);
         register_reset_release();
         access_after_register_reset(0, ADDR_THRESH, 0, value);
         if (value !== 32'h0100_0100) fail($sformatf("THRESH %h after rst_reg_n", value));
@@ -1192,10 +1224,10 @@
         wait_position(ref_line, 200);
         @(negedge clk_reg);
         fork
-          pixel_reset(pixel_reset_minimum());
+          pixel_reset(pixel_reset_length());
           begin
             register_reset_assert();
-            repeat (4) @(negedge clk_reg);
+            repeat (register_reset_length()) @(negedge clk_reg);
             register_reset_release();
             access_after_register_reset(1, ADDR_THRESH, thresh_word(150, 160), unused);
             check_register(ADDR_THRESH);
@@ -1238,7 +1270,7 @@
             begin
               repeat (offset) @(negedge clk_reg);
               register_reset_assert();
-              repeat (4) @(negedge clk_reg);
+              repeat (register_reset_length()) @(negedge clk_reg);
               register_reset_release();
 
               // at offset 0 the read waits behind the apply that the release serves again
@@ -1263,8 +1295,12 @@
       check_status_now();
     end
 
-    $display("reset_cuts: rst_pix_n at each clk_pix edge of a settings transfer");
-    for (int trial = 0; trial < 41; trial++) begin
+    // The pixel side of the transfer ends within about 230 ns of the request at each of the
+    // three pixel periods, and the sweep runs 263 ns, which is 41 edges at 6.430 ns.
+    settings_trials = int'($ceil(SETTINGS_TRANSFER_NS / pix_period));
+    $display("reset_cuts: rst_pix_n at each clk_pix edge of a settings transfer, %0d trials",
+             settings_trials);
+    for (int trial = 0; trial < settings_trials; trial++) begin
       program_trial_set(trial + 40);
       applied_sets.delete();
       fork
@@ -1280,7 +1316,7 @@
             begin
               @(negedge clk_reg);
               repeat (trial) @(negedge clk_pix);
-              pixel_reset(pixel_reset_minimum());
+              pixel_reset(pixel_reset_length());
             end
           join
         end
@@ -1312,7 +1348,7 @@
           wait_position(ref_line, 257);
           cut_slot_ps = slot_ps;
           wait_pixel_ps(cut_slot_ps + longint'((trial - 4) * pix_period * 1000.0));
-          pixel_reset(pixel_reset_minimum());
+          pixel_reset(pixel_reset_length());
         end
       join
       $display("  trial %0d: first edge in reset %0d edges after the slot", trial,
@@ -1327,6 +1363,145 @@
     drain();
     read_drift_now();
     expect_errors_clean();
+  endtask
+
+  // Short run at the bench's lane count
+
+  // Outputs at columns 0, 1, 254 and 255 of every lane under one seam mask
+  task automatic expect_seam_columns(input logic [3:0] mask);
+    for (int k = 0; k < LANES; k++) begin
+      $display("  mask %h lane %0d: nonzero at columns 0, 1, 254, 255: %0d %0d %0d %0d of %0d",
+               mask, k, seam_nonzero[k][0], seam_nonzero[k][1], seam_nonzero[k][2],
+               seam_nonzero[k][3], seam_outputs[k][0]);
+      for (int i = 0; i < 4; i++) begin
+        if (seam_outputs[k][i] == 0) fail($sformatf("lane %0d: no output at seam column %0d", k, i));
+        if (mask[i] && seam_nonzero[k][i] != 0)
+          fail($sformatf("mask %h: lane %0d shows a difference at masked column %0d", mask, k, i));
+        if (!mask[i] && seam_nonzero[k][i] == 0)
+          fail($sformatf("mask %h: lane %0d shows no difference at open column %0d", mask, k, i));
+      end
+    end
+  endtask
+
+  task automatic test_lanes();
+    logic [31:0] value, count_before;
+    logic [3:0] masks[4];
+    longint ack_ps;
+    int lines_before;
+    masks = '{4'h0, 4'hF, 4'h9, 4'h6};
+
+    $display("lanes: %0d lanes, register map", LANES);
+    for (int a = 0; a < 256; a++) check_register(a[7:0]);
+
+    $display("lanes: 32 lines with drift");
+    scene_waves(600.0);
+    scene_shift(0, 0.35, -0.25, 0.004, -0.003);
+    scene_shift(1, -0.3, 0.2, -0.003, 0.004);
+    defect_rate = 300;
+    defect_size = 260;
+    program_set(thresh_word(120, 140), tracker_gain(0.35, 0), 0, 0, 32'hF);
+    apply(1);
+    reg_read(ADDR_DRIFT_COUNT, count_before, ack_ps);
+    lines_before = snapshot_lines;
+    fork
+      begin
+        send_lines(1, 0);
+        send_lines(31, 1);
+      end
+      for (int n = 4; n < 32; n += 4) begin
+        wait_position(n, 80);
+        read_drift_now();
+      end
+    join
+    drain();
+    expect_count_of_lines(count_before, lines_before);
+    for (int r = 0; r < 2; r++)
+      expect_drift_near(r, shift_x[r] + drift_x[r] * ref_line, shift_y[r] + drift_y[r] * ref_line,
+                        0.1);
+    require(latency_max >= 0, "no output seen");
+    $display("lanes: latency %0d to %0d cycles, limit %0d", latency_min, latency_max, LATENCY_LIMIT);
+    if (latency_min != latency_max) fail("latency varies");
+    if (latency_max != LATENCY) fail($sformatf("latency %0d, specified %0d", latency_max, LATENCY));
+    if (latency_max > LATENCY_LIMIT)
+      fail($sformatf("latency %0d, limit %0d", latency_max, LATENCY_LIMIT));
+
+    $display("lanes: seam mask at every tap seam");
+    scene_kind = SCENE_SEAMS;
+    defect_rate = 0;
+    foreach (masks[m]) begin
+      program_set(thresh_word(256, 256), 0, 0, 0, {28'h0, masks[m]});
+      apply(0);
+      send_lines(2, 1);
+      clear_seam_counts();
+      for (int s = 0; s < 2; s++) begin
+        real x;
+        x = s ? -0.5 : 0.5;
+        for (int r = 0; r < 2; r++) scene_shift(r, x, 0.0, 0.0, 0.0);
+        edge_combination(x, 0.0);
+      end
+      expect_seam_columns(masks[m]);
+    end
+
+    $display("lanes: both resets at their minimum, alone and together");
+    scene_waves(600.0);
+    scene_shift(0, 0.2, 0.1, 0.0, 0.0);
+    scene_shift(1, -0.1, -0.2, 0.0, 0.0);
+    program_working_set(128, 6);
+    send_lines(2, 1);
+    fork
+      send_lines(3, 1);
+      begin
+        wait_position(ref_line, 100);
+        pixel_reset(pixel_reset_minimum());
+      end
+    join
+    expect_pixel_reset_seen();
+    program_working_set(128, 6);
+    fork
+      send_lines(2, 1);
+      begin
+        wait_position(ref_line, 60);
+        @(negedge clk_reg);
+        register_reset_assert();
+        repeat (REGISTER_RESET_CYCLES) @(negedge clk_reg);
+        register_reset_release();
+        access_after_register_reset(0, ADDR_ID, 0, value);
+        if (value !== (32'hDDE0_0000 | LANES)) fail($sformatf("ID reads %h after rst_reg_n", value));
+      end
+    join
+    fork
+      send_lines(3, 1);
+      begin
+        wait_position(ref_line, 200);
+        @(negedge clk_reg);
+        fork
+          pixel_reset(pixel_reset_minimum());
+          begin
+            register_reset_assert();
+            repeat (REGISTER_RESET_CYCLES) @(negedge clk_reg);
+            register_reset_release();
+            access_after_register_reset(0, ADDR_ID, 0, value);
+            if (value !== (32'hDDE0_0000 | LANES))
+              fail($sformatf("ID reads %h after both resets", value));
+          end
+        join
+      end
+    join
+    clear_status(32'h8000);
+    program_working_set(128, 6);
+    send_lines(3, 1);
+    drain();
+    read_drift_now();
+    expect_errors_clean();
+  endtask
+
+  // Each reset one cycle short of its minimum, which the reset monitor must fail
+  task automatic test_short_resets();
+    idle_cycles(20);
+    pixel_reset(pixel_reset_minimum() - 1);
+    idle_cycles(20);
+    register_reset(REGISTER_RESET_CYCLES - 1);
+    idle_cycles(20);
   endtask
 
   task automatic run_test(input string name);
@@ -1345,6 +1520,8 @@
       "edges": test_edges();
       "clamps": test_clamps();
       "reset_cuts": test_reset_cuts();
+      "lanes": test_lanes();
+      "short_resets": test_short_resets();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
