@@ -69,10 +69,14 @@ bench run (``+test=...``) or the flow run that covers the case.
      - The held copies are load-only registers that no reset clears, and a
        transfer is applied whole or not at all.
      - ``cdc_apply`` and ``cdc_drift``: each reset in each cycle of a
-       settings transfer and of a drift transfer. ``reset_cuts``, from a
+       settings transfer and of a drift transfer (``rst_pix_n`` at every
+       ``clk_pix`` edge of the drift transfer). ``reset_cuts``, from a
        random start state: ``rst_reg_n`` at every ``clk_reg`` edge and
        ``rst_pix_n`` at every ``clk_pix`` edge of a settings transfer in
-       flight, each applied set the old or the new one, whole.
+       flight, each applied set the old or the new one, whole. Every reset
+       lasts at least its specified minimum, and ``make bench-runs`` repeats
+       these runs at 6.430, 6.176 and 5.787 ns, with resets at the minimum
+       and at random lengths above it.
    * - DR-6
      - Scan ports constrained only in the shift mode leave the chain-end
        flip-flops as unconstrained endpoints in functional mode.

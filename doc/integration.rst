@@ -134,8 +134,12 @@ either reset is low.
 reset           minimum length
 ==============  ===================================================
 ``rst_reg_n``   4 ``clk_reg`` cycles (160 ns)
-``rst_pix_n``   160 ns (4 ``clk_reg`` cycles, 25 ``clk_pix`` cycles)
+``rst_pix_n``   160 ns (4 ``clk_reg`` cycles; 25, 26 and 28 ``clk_pix``
+                cycles at 6.430, 6.176 and 5.787 ns)
 ==============  ===================================================
+
+These lengths are those of the interface document (Mandolino-DDE
+interface, Resets), which states them.
 
 After a pixel reset the settings must be applied again. The interface
 document states what each reset alone does and what the other domain sees.

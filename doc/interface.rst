@@ -199,12 +199,16 @@ Both resets are asynchronous inputs. Each is synchronized in assertion and
 release by two stages of its own clock. Both clocks must run while either
 reset is low.
 
+This section is where the minimum reset lengths are stated. The
+specification cites it (Mandolino-DDE specification, Clocks, resets and
+modes).
+
 ==========  ==========================================================
 reset       minimum length
 ==========  ==========================================================
 rst_reg_n   4 ``clk_reg`` cycles (160 ns)
-rst_pix_n   160 ns, which is 4 ``clk_reg`` cycles and 25 ``clk_pix``
-            cycles at 6.430 ns
+rst_pix_n   160 ns, which is 4 ``clk_reg`` cycles, and 25, 26 and 28
+            ``clk_pix`` cycles at 6.430, 6.176 and 5.787 ns
 ==========  ==========================================================
 
 The pixel reset must cover 4 ``clk_reg`` cycles because the register domain

@@ -22,7 +22,9 @@ Sizing parameter
 beat, which is column ``256k + t`` of the quarter at beat ``t`` of a line.
 Every lane is one 256-column sensor tap. The planned value is 8, and values
 5 to 8 are accepted. The value is set from trial synthesis (see the run
-table in ``runs/``).
+table in ``runs/``). The testbench and its reference model take the same
+parameter. Sign-off's bench runs at 8 lanes, and short runs at 5, 6 and 7
+lanes are part of CI.
 
 Line structure
 --------------
@@ -397,10 +399,12 @@ other. In ``shift`` mode both run at 40 ns with ``scan_en`` and
 Each reset is active low and is synchronized to its own clock in both
 assertion and release by a two-stage synchronizer, so every flip-flop of a
 domain enters and leaves reset on a clock edge. A reset therefore needs its
-clock running. The minimum length of each reset is 4 cycles of its own
-clock. While a domain is in reset and for the 2 cycles of the synchronizer
-after its reset input rises, its port accepts nothing: ``reg_ack`` stays low
-and requests wait, and pixel beats are ignored with ``diff_valid`` low.
+clock running. The minimum length of each reset is stated in the interface
+document (Mandolino-DDE interface, Resets). The pixel reset is given in
+nanoseconds there, because it must also cover 4 ``clk_reg`` cycles. While a
+domain is in reset and for the 2 cycles of the synchronizer after its reset
+input rises, its port accepts nothing: ``reg_ack`` stays low and requests
+wait, and pixel beats are ignored with ``diff_valid`` low.
 
 A reset of one domain alone leaves the other domain and its port working.
 What each domain sees of the other's reset is given in the interface
