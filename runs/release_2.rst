@@ -35,8 +35,8 @@ ECO revision, ``dde_eco`` (22:04 to 22:46)::
     SIGNOFF PASS dde_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Speed grade, ``dde_173``: its first ``--release`` run, from 22:46, was
-ended unfinished by the end of that working session and gave no verdict.
-It ran again from 23:14 to 23:59 UTC, 2026-12-24, on the same checkout at
+stopped before its verdict and was run again on the same build. It ran
+again from 23:14 to 23:59 UTC, 2026-12-24, on the same checkout at
 eee10d5, with no file of the build written since the make above
 except sign-off's own logs (``signoff run signoff/dde_173.toml
 -j 8 --release``, the machine to itself)::

@@ -270,7 +270,7 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - ``signoff_7.rst``
    * - release-2
      - eee10d5 (as signoff-7)
-     - ``make signoff SIGNOFF_FLAGS=--release``: dde PASS (30 checks), dde_eco PASS (31 checks); dde_173's run ended unfinished and ran again by itself on the same build: PASS (31 checks)
+     - ``make signoff SIGNOFF_FLAGS=--release``: dde PASS (30 checks), dde_eco PASS (31 checks); dde_173's run was stopped before its verdict and was run again by itself on the same build: PASS (31 checks)
      - +0.595 at 6.430; +0.341 at 6.176; +0.042 at 5.787
      - 0.0
      - +0.091

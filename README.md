@@ -105,9 +105,9 @@ passing (run signoff-7, `runs/signoff_7.rst`, 4 h 30 min). Then `make
 signoff SIGNOFF_FLAGS=--release` at commit eee10d5, which adds only records
 and documents to 818c811, gave SIGNOFF PASS under the release bars for
 `dde` (30 checks) and `dde_eco` (31 checks, frozen included). The
-`--release` run of `dde_173`, ended unfinished once by the end of a working
-session, ran again by itself on the same build and gave SIGNOFF PASS with
-31 checks, frozen included (run release-2, `runs/release_2.rst`).
+`--release` run of `dde_173` was stopped before its verdict and was run
+again by itself on the same build, where it gave SIGNOFF PASS with 31
+checks, frozen included (run release-2, `runs/release_2.rst`).
 
 | revision | `clk_pix` | line rate | sign-off | setup / hold | power | views |
 |---|---|---|---|---|---|---|
