@@ -278,3 +278,13 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0 (main rules, three layouts)
      - 1,956,146; 1,956,411 (dde_173)
      - ``release_2.rst``
+   * - bench-1
+     - e1aa950 (bench only; RTL and layouts of release 1.1)
+     - sign-off bench group at 8 lanes: PASS (lines and branches 100%, mutants 96.667% and 95%); ``make bench-runs-selftest``: 43 runs at three periods and 5 to 8 lanes pass, short resets fail as they must; ``make prove`` as expected
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench_1.rst``

@@ -18,6 +18,12 @@ the release bars at commit eee10d5 (release-2: 30, 31 and 31 checks).
 Release 1.0 (commit 555cbfa) held `dde` and `dde_eco`.**
 The repository holds no release tag: each release is named by its commit.
 
+Since release 1.1 the bench drives every reset for at least its specified
+minimum, runs at 5 to 8 lanes, and checks DRIFT_COUNT against its own count
+of lines (run bench-1, `runs/bench_1.rst`). The RTL, constraints, flow and
+layouts are those of release 1.1. Release 1.2, the three revisions signed
+off again under the release bars with this bench, is not yet run.
+
 Release 1.0: one `make signoff` from a clean checkout of commit 3e6deda
 (run signoff-5) gave SIGNOFF PASS for the base `dde` with all 29 checks,
 DRC and LVS included, and passed every project check and the ECO round's
@@ -57,7 +63,8 @@ recorded every figure of the three revisions in every digit as before.
 | sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5, signoff-7); PASS under the release bars, 30 checks (release-1, release-2) | PASS, 30 checks (signoff-7); PASS under the release bars, 31 checks (release-1, release-2) | PASS, 30 checks (signoff-6, signoff-7); PASS under the release bars, 31 checks (release-2) | runs/signoff_7.rst, runs/release_2.rst, runs/release_1.rst, runs/signoff_6.rst |
 | throughput | 1 pixel per lane per cycle | 1.0 | 1.0 | 1.0 | runs/signoff_5.rst, runs/signoff_6.rst |
 | latency | at most 15 cycles | 14 | 14 | 14 | runs/signoff_5.rst, runs/signoff_6.rst |
-| bench | self-checking, mutants, coverage | 12 runs pass; mutants 96.7% and 95% of control; lines and branches 100% | the same | the same bench and RTL | runs/signoff_5.rst, runs/signoff_6.rst |
+| bench | self-checking, mutants, coverage | 12 runs pass; mutants 96.7% and 95% of control; lines and branches 100%; every reset at its specified minimum or longer (bench-1) | the same | the same bench and RTL | runs/signoff_5.rst, runs/signoff_6.rst, runs/bench_1.rst |
+| bench at other periods and lane counts | resets at the minimum and above at each revision's period; 5 to 8 lanes | 43 runs at 6.430, 6.176 and 5.787 ns and at 5 to 8 lanes pass (`make bench-runs`) | | | runs/bench_1.rst |
 | cells | about 105,000 | 106,752 synthesized (108,952 by the sign-off count); 122,521 placed | 122,521 placed, 0 touched by the ECO | 122,521 placed, 74 resized (0.060%) | runs/route_3.rst, runs/eco_1.rst, runs/eco_173_1.rst |
 | starting utilization | 66% | 65.97% | frozen | frozen | runs/route_3.rst |
 | band utilization | at most about 66% | 59.0% (A-B), 58.9% (C-D) | frozen | frozen | runs/route_3.rst |
@@ -127,8 +134,10 @@ views under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench sign-off (bench, coverage, mutants), the flow at full size through detailed routing with its checks and their self-tests, the early sign-off, equivalence, the four-state check, the scan shift check, the ECO round with its report, self-test and equivalence, and the speed grade's round with its report and equivalence |
+| `make ci` | the test command: bench sign-off (bench, coverage, mutants), the bench runs at the three pixel periods and at 5 to 8 lanes with the reset monitor's self-test, the flow at full size through detailed routing with its checks and their self-tests, the early sign-off, equivalence, the four-state check, the scan shift check, the ECO round with its report, self-test and equivalence, and the speed grade's round with its report and equivalence |
 | `make synth` | synthesis and the area by module |
+| `make synth-lanes LANES=N` | synthesis at another lane count (5 to 8) into `build/synth_lanes/N`, outside CI |
+| `make bench-runs`, `make bench-runs-selftest` | the bench runs of `tb/bench_runs.txt` (resets at the minimum and at random lengths at 6.430, 6.176 and 5.787 ns, and short runs at 5 to 8 lanes), then runs with resets one cycle short, which must fail |
 | `make place` / `make route` | the flow to placement or detailed routing, each stage a checkpoint |
 | `make gds`, `make views` | the merged GDS, and for each revision the GDS, LEF, Liberty and SPEF per corner, netlist and SDC by mode under `build/handoff/base`, `build/handoff/eco` and `build/handoff/dde_173` |
 | `make eco`, `make eco-report`, `make eco-equivalence` | the ECO rounds on the routed base, the cells touched against the limits and the frozen set, and the last round's equivalence with the RTL |
@@ -163,6 +172,9 @@ the repository.
 
 Open:
 
+- Release 1.2: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+  with the bench of bench-1 has not run yet. The bench figures of the three
+  configurations were renewed with `--record` on the bench group.
 - The release runs leave the kit's extra DRC rules out, as sign-off does
   at a release of this size. The full deck (main and extra rules) ran on
   all three layouts in signoff-7 with no marker.
@@ -191,15 +203,17 @@ Known weaknesses, listed plainly:
   after the lane's first weight load. At the lane's own ports the mutant
   does differ after power-up and after a reset that cuts a load. That proof
   assumes two properties of the neighbouring units, each proved on its own,
-  and joining them is a written argument. The general reset rule of 4
-  cycles would make the first mutant a real difference; only the 160 ns
-  minimum of the interface makes it equivalent.
-- Some older bench runs (resets, cdc_apply, cdc_drift, errors) drive
-  pixel resets of 4 cycles, shorter than the specified 160 ns. The bench
-  and the model are held in the locked set since the speed grade, and
-  stay as they are in release 1.1; this is the first change of the bench
-  once that set allows one.
-- The bench runs at 8 lanes only, and DRIFT_COUNT is checked against the
-  model only.
+  and joining them is a written argument. A pixel reset of 4 cycles would
+  make the first mutant a real difference; the 160 ns minimum, which the
+  specification now takes from the interface and every bench run drives,
+  makes it equivalent.
+- The runs at 6.176 and 5.787 ns and at 5, 6 and 7 lanes are the
+  project's own runs in the simulator (`make bench-runs`). Sign-off's
+  bench, gate-level runs, coverage and mutants run at 8 lanes and
+  6.430 ns, since sign-off takes the first clock's period and at most
+  twelve runs. At 5, 6 and 7 lanes only synthesis has run. Its own
+  timing estimate misses 6.176 ns by 0.008, 0.52 and 0.18 ns there, against
+  0.31 ns at 8 lanes, which closed after layout; no layout was made at the
+  other counts (`runs/trial_synthesis.rst`).
 - The RTL comparison proves most next states; 2,387 compare points rest on
   random runs of 20,000 cycles.
