@@ -221,7 +221,7 @@ signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 
 # The runs go one after the other: run side by side, 20 minutes apart, the machine ran out of memory
 # while two ran their decks, and the ECO run was killed.
 signoff: $(FLOW_DIR)/route_report.stamp $(FLOW_DIR)/gds.stamp
-	$(MAKE) check-floorplan check-route xcheck scan-check
+	$(MAKE) check-floorplan check-route xcheck scan-check bench-runs-selftest
 	@$(call signoff_run,$(TOP))
 	$(MAKE) eco eco-report eco-report-selftest eco-equivalence eco-gds grade-budget grade grade-report \
 		grade-equivalence grade-gds views
