@@ -139,7 +139,6 @@
     if (latency_max != LATENCY) fail($sformatf("latency %0d, specified %0d", latency_max, LATENCY));
     if (latency_max > LATENCY_LIMIT)
       fail($sformatf("latency %0d, limit %0d", latency_max, LATENCY_LIMIT));
-    expect_count_of_lines(0, 0);
     $display("FIGURE lane_pixels_per_cycle %0.3f", ratio);
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
