@@ -3,7 +3,8 @@ Bench at the specified reset lengths and at 5 to 8 lanes (bench-1)
 
 The bench now drives every reset for at least its specified minimum, and
 it runs at every lane count of the accepted range. The RTL, constraints,
-flow and layouts are unchanged. The bench is commit e1aa950, the runs of
+flow and layouts are unchanged. The bench is commit e1aa950, with the
+workload change of commit b75bf5d below, the runs of
 ``make bench-runs`` come from commit c542652, and the reset lengths of the
 specification and the interface agree from commit 73c756b.
 
@@ -76,9 +77,19 @@ columns 0, 1, 254 and 255 of each lane, of 4 outputs per column::
     mask 6 lane 0: nonzero at columns 0, 1, 254, 255: 2 0 0 2 of 4
 
 DRIFT_COUNT is now also checked against the bench's own count of complete
-lines sent, in ``workload`` (70 lines), ``drift`` (72) and ``lanes`` (32)::
+lines sent, in ``drift`` (72 lines) and ``lanes`` (32)::
 
-    DRIFT_COUNT moved by 70 over 70 complete lines sent
+    DRIFT_COUNT moved by 72 over 72 complete lines sent
+
+At e1aa950 the ``workload`` run made the same check (70 lines). Its wait
+for the last snapshot and the extra register read lengthened the run,
+which is sign-off's power workload, and a release run at that commit gave
+the base 252.74 mW against release 1.1's 252.97 mW. Commit b75bf5d takes
+the check out of ``workload``, so that the power workload keeps release
+1.1's stimulus. The workload run at 6.430 ns in the simulator, with a
+value-change dump of the design, gave the same 25,564,276 changes of the
+design's signals, with equal digests and the same end time, under the bench
+of release 1.1 (commit 905c3b6) and under b75bf5d.
 
 Checks seen to fail
 -------------------
