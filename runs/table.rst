@@ -288,3 +288,13 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - n/a
      - n/a
      - ``bench_1.rst``
+   * - release-3
+     - b75bf5d (clean checkout; bench of bench-1, layouts of release 1.1)
+     - ``make signoff SIGNOFF_FLAGS=--release``: dde PASS (30 checks), dde_eco PASS (31), dde_173 PASS (31); netlist, DEFs and GDS equal to release 1.1's
+     - +0.595 at 6.430; +0.341 at 6.176; +0.042 at 5.787
+     - 0.0
+     - +0.091
+     - as route-12
+     - 0 (main rules, three layouts)
+     - 1,956,146; 1,956,411 (dde_173)
+     - ``release_3.rst``

@@ -10,19 +10,20 @@ block is one flat level with twelve 256x48 SRAM macros, signed off at
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: release 1.1 (commit c14f127) holds all three revisions: the base `dde`
+**Status: release 1.2 holds all three revisions: the base `dde`
 (155.5 MHz), the ECO revision `dde_eco` (161.9 MHz) and the speed grade
-`dde_173` (172.8 MHz). One `make signoff` from a clean checkout signed off
-all three (signoff-7, SIGNOFF PASS for each), and all three passed under
-the release bars at commit eee10d5 (release-2: 30, 31 and 31 checks).
-Release 1.0 (commit 555cbfa) held `dde` and `dde_eco`.**
+`dde_173` (172.8 MHz). One `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit b75bf5d gave SIGNOFF PASS for all three under the
+release bars (release-3: 30, 31 and 31 checks), with the bench of bench-1
+and the layouts of release 1.1. Release 1.1 (commit c14f127) and release
+1.0 (commit 555cbfa) are listed under Releases.**
 The repository holds no release tag: each release is named by its commit.
 
-Since release 1.1 the bench drives every reset for at least its specified
-minimum, runs at 5 to 8 lanes, and checks DRIFT_COUNT against its own count
-of lines (run bench-1, `runs/bench_1.rst`). The RTL, constraints, flow and
-layouts are those of release 1.1. Release 1.2, the three revisions signed
-off again under the release bars with this bench, is not yet run.
+Release 1.2 changes the bench only. It drives every reset for at least its
+specified minimum, runs at 5 to 8 lanes, and checks DRIFT_COUNT against its
+own count of lines (run bench-1, `runs/bench_1.rst`). The RTL, constraints,
+flow and layouts are those of release 1.1, and the rebuilt netlist, DEFs
+and GDS are equal to release 1.1's (`runs/release_3.rst`).
 
 Release 1.0: one `make signoff` from a clean checkout of commit 3e6deda
 (run signoff-5) gave SIGNOFF PASS for the base `dde` with all 29 checks,
@@ -53,14 +54,16 @@ figures. Figures of `dde_173` come from run signoff-6 (commit c831ce4)
 and the round record eco-173-1 (commit e3fa81e); release-2 (commit
 eee10d5) gave the same. Run signoff-7 (a clean
 checkout of commit 818c811) rebuilt all three layouts unchanged and
-recorded every figure of the three revisions in every digit as before.
+recorded every figure of the three revisions in every digit as before, and
+so did release-3 (a clean checkout of commit b75bf5d) under the release
+bars.
 
 | target | specification | base `dde` | ECO revision `dde_eco` | speed grade `dde_173` | source |
 |---|---|---|---|---|---|
 | pixel clock | 155.5 MHz (6.430 ns) base, 161.9 MHz (6.176 ns) ECO, 172.8 MHz (5.787 ns) grade; slow corner, OCV | setup +0.595 ns, hold +0.091 ns | setup +0.341 ns, hold +0.091 ns | setup +0.042 ns, hold +0.091 ns | runs/signoff_5.rst, runs/signoff_6.rst |
 | register clock | 25 MHz, asynchronous | met in both modes | met in both modes | met in both modes | runs/signoff_5.rst, runs/signoff_6.rst |
 | scan shift | 25 MHz | setup +2.114 ns, hold +0.091 ns; 17 chains shifted on the routed netlist | the same | the same timing; chains as in the base (frozen) | runs/signoff_5.rst, `make scan-check` |
-| sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5, signoff-7); PASS under the release bars, 30 checks (release-1, release-2) | PASS, 30 checks (signoff-7); PASS under the release bars, 31 checks (release-1, release-2) | PASS, 30 checks (signoff-6, signoff-7); PASS under the release bars, 31 checks (release-2) | runs/signoff_7.rst, runs/release_2.rst, runs/release_1.rst, runs/signoff_6.rst |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5, signoff-7); PASS under the release bars, 30 checks (release-1, release-2, release-3) | PASS, 30 checks (signoff-7); PASS under the release bars, 31 checks (release-1, release-2, release-3) | PASS, 30 checks (signoff-6, signoff-7); PASS under the release bars, 31 checks (release-2, release-3) | runs/release_3.rst, runs/signoff_7.rst, runs/release_2.rst, runs/release_1.rst, runs/signoff_6.rst |
 | throughput | 1 pixel per lane per cycle | 1.0 | 1.0 | 1.0 | runs/signoff_5.rst, runs/signoff_6.rst |
 | latency | at most 15 cycles | 14 | 14 | 14 | runs/signoff_5.rst, runs/signoff_6.rst |
 | bench | self-checking, mutants, coverage | 12 runs pass; mutants 96.7% and 95% of control; lines and branches 100%; every reset at its specified minimum or longer (bench-1) | the same | the same bench and RTL | runs/signoff_5.rst, runs/signoff_6.rst, runs/bench_1.rst |
@@ -116,11 +119,21 @@ and documents to 818c811, gave SIGNOFF PASS under the release bars for
 again by itself on the same build, where it gave SIGNOFF PASS with 31
 checks, frozen included (run release-2, `runs/release_2.rst`).
 
+Release 1.2, with the bench of bench-1, is the commit that records run
+release-3, and it adds only records and README text to commit b75bf5d.
+There, one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+beside the locked limits rebuilt everything and gave SIGNOFF PASS under the
+release bars for `dde` (30 checks), `dde_eco` (31) and `dde_173` (31), with
+every project check, the bench runs at the three periods and at 5 to 8
+lanes, both revisions' ECO reports, the self-tests and both equivalence
+checks passing (run release-3, `runs/release_3.rst`, 1 h 53 min). Every
+figure is as in release 1.1.
+
 | revision | `clk_pix` | line rate | sign-off | setup / hold | power | views |
 |---|---|---|---|---|---|---|
-| base `dde` | 6.430 ns (155.5 MHz) | up to 540 kHz | PASS, release-2, signoff-7, release-1 | +0.595 / +0.091 ns | 253.0 mW | `build/handoff/base` |
-| ECO `dde_eco` | 6.176 ns (161.9 MHz) | up to 562 kHz | PASS, release-2, signoff-7, release-1 | +0.341 / +0.091 ns | 263.3 mW | `build/handoff/eco` |
-| grade `dde_173` | 5.787 ns (172.8 MHz) | up to 600 kHz | PASS, release-2, signoff-7, signoff-6 | +0.042 / +0.091 ns | 280.8 mW | `build/handoff/dde_173` |
+| base `dde` | 6.430 ns (155.5 MHz) | up to 540 kHz | PASS, release-3, release-2, signoff-7, release-1 | +0.595 / +0.091 ns | 253.0 mW | `build/handoff/base` |
+| ECO `dde_eco` | 6.176 ns (161.9 MHz) | up to 562 kHz | PASS, release-3, release-2, signoff-7, release-1 | +0.341 / +0.091 ns | 263.3 mW | `build/handoff/eco` |
+| grade `dde_173` | 5.787 ns (172.8 MHz) | up to 600 kHz | PASS, release-3, release-2, signoff-7, signoff-6 | +0.042 / +0.091 ns | 280.8 mW | `build/handoff/dde_173` |
 
 The integration notes for the chip are in
 [doc/integration.rst](doc/integration.rst).
@@ -172,9 +185,6 @@ the repository.
 
 Open:
 
-- Release 1.2: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-  with the bench of bench-1 has not run yet. The bench figures of the three
-  configurations were renewed with `--record` on the bench group.
 - The release runs leave the kit's extra DRC rules out, as sign-off does
   at a release of this size. The full deck (main and extra rules) ran on
   all three layouts in signoff-7 with no marker.
