@@ -10,7 +10,7 @@ block is one flat level with twelve 256x48 SRAM macros, signed off at
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: release 1.2 holds all three revisions: the base `dde`
+**Status: release 1.2 (commit 833a920) holds all three revisions: the base `dde`
 (155.5 MHz), the ECO revision `dde_eco` (161.9 MHz) and the speed grade
 `dde_173` (172.8 MHz). One `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of commit b75bf5d gave SIGNOFF PASS for all three under the
@@ -119,8 +119,8 @@ and documents to 818c811, gave SIGNOFF PASS under the release bars for
 again by itself on the same build, where it gave SIGNOFF PASS with 31
 checks, frozen included (run release-2, `runs/release_2.rst`).
 
-Release 1.2, with the bench of bench-1, is the commit that records run
-release-3, and it adds only records and README text to commit b75bf5d.
+Release 1.2, with the bench of bench-1, is commit 833a920, which records run
+release-3 and adds only records and README text to commit b75bf5d.
 There, one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
 beside the locked limits rebuilt everything and gave SIGNOFF PASS under the
 release bars for `dde` (30 checks), `dde_eco` (31) and `dde_173` (31), with
