@@ -227,3 +227,7 @@ Known weaknesses, listed plainly:
   other counts (`runs/trial_synthesis.rst`).
 - The RTL comparison proves most next states; 2,387 compare points rest on
   random runs of 20,000 cycles.
+- An earlier trial synthesis at 5 lanes gave 71,007 cells, and the build
+  of that figure is not known. Synthesis at 5 lanes now gives 69,249, with
+  the settings of `make synth`, and three variants of those settings gave
+  68,769 to 69,796; the record keeps both (`runs/trial_synthesis.rst`).
