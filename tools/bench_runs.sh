@@ -25,7 +25,7 @@ while read -r lanes period start verdict plusargs; do
   count=$((count + 1))
   name=$(printf '%02d' "$count")
   start_args=""
-  if [ "$start" = random ]; then start_args="--two-state=random:$count --two-state-module dde"; fi
+  if [ "$start" = random ]; then start_args="--two-state=random:$count --two-state-module ${BENCH_TOP:-dde}"; fi
   echo "poppy sim $* -G LANES=$lanes $start_args $plusargs +period_ns=$period" >"$out/$name.cmd"
   echo "$name $lanes $period $start $verdict $plusargs" >>"$out/summary.txt"
 done <"$list"

@@ -2,13 +2,12 @@
 
 SIM_CELLS = -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	-v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-SIM_SRAM = +define+FUNCTIONAL \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+SIM_SRAM = +define+FUNCTIONAL $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(MACRO_MODELS)
+SIM_DEFINES = $(addprefix +define+,$(RTL_DEFINES))
 XCHECK_DIR = $(BUILD_DIR)/xcheck
 
 XCHECK_COMMAND = mkdir -p $(XCHECK_DIR) && \
-	poppy sim $(SIM_CELLS) $(SIM_SRAM) $(RTL_FILES) tests/xcheck/dde_xcheck_tb.sv \
+	poppy sim $(SIM_CELLS) $(SIM_SRAM) $(SIM_DEFINES) $(RTL_FILES) tests/xcheck/dde_xcheck_tb.sv \
 	--top dde_xcheck_tb --seed 1
 
 BENCH_SIGNOFF_COMMAND = signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants \
@@ -38,7 +37,7 @@ SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.rpt
 
 # $(1): netlist, $(2): folder of the include
 scan_trace_command = mkdir -p $(2) && python3 scripts/scan_trace.py $(1) $(SCAN_REPORT) $(2)/chains.svh
-scan_sim_command = poppy sim $(SIM_CELLS) $(SIM_SRAM) $(1) +incdir+$(2) tests/scan/dde_scan_tb.sv \
+scan_sim_command = poppy sim $(SIM_CELLS) $(SIM_SRAM) $(SIM_DEFINES) $(1) +incdir+$(2) tests/scan/dde_scan_tb.sv \
 	-nospecify --top dde_scan_tb --seed 1
 
 .PHONY: scan-check scan-check-selftest
@@ -69,17 +68,17 @@ scan-check-selftest: scan-check
 # Bench runs at the three pixel periods and at 5 to 7 lanes, beside sign-off's twelve at 8 lanes
 BENCH_RUNS_DIR = $(BUILD_DIR)/bench_runs
 BENCH_RUNS_JOBS = 8
-BENCH_SIM_ARGS = $(SIM_CELLS) $(SIM_SRAM) $(RTL_FILES) model/dde_model.sv tb/dde_tb.sv tb/dde_tb_lanes.sv \
+BENCH_SIM_ARGS = $(SIM_CELLS) $(SIM_SRAM) $(SIM_DEFINES) $(RTL_FILES) model/dde_model.sv tb/dde_tb.sv tb/dde_tb_lanes.sv \
 	+incdir+tb --top dde_tb --top dde_tb_lanes --timescale 1ns/1ps --threads 1
 
 .PHONY: bench-runs bench-runs-selftest
 
 bench-runs:
-	tools/bench_runs.sh tb/bench_runs.txt $(BENCH_RUNS_DIR) $(BENCH_RUNS_JOBS) $(BENCH_SIM_ARGS)
+	env BENCH_TOP=$(TOP) tools/bench_runs.sh $(BENCH_RUNS_LIST) $(BENCH_RUNS_DIR) $(BENCH_RUNS_JOBS) $(BENCH_SIM_ARGS)
 
 # Resets one cycle short must fail on the reset monitor
 bench-runs-selftest: bench-runs
-	tools/bench_runs.sh tb/bench_runs_bad.txt $(BENCH_RUNS_DIR)/bad $(BENCH_RUNS_JOBS) $(BENCH_SIM_ARGS)
+	env BENCH_TOP=$(TOP) tools/bench_runs.sh $(BENCH_RUNS_BAD_LIST) $(BENCH_RUNS_DIR)/bad $(BENCH_RUNS_JOBS) $(BENCH_SIM_ARGS)
 	@for log in $(BENCH_RUNS_DIR)/bad/*.log; do \
 		grep -q 'rst_pix_n held for' $$log && grep -q 'rst_reg_n held for' $$log || \
 			{ echo "bench-runs-selftest: $$log shows no reset monitor failure" >&2; exit 1; }; done

@@ -4,18 +4,24 @@ set top $::env(DESIGN_TOP)
 set out_dir $::env(SYNTH_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set stdcell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set sram_lib $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+set sram_libs [list $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
 set tech_lef $platform/lef/sg13g2_tech.lef
 set stdcell_lef $platform/lef/sg13g2_stdcell.lef
-set sram_lef $platform/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+set sram_lefs [list $platform/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef]
+
+# A level with other macros names their views
+if {[info exists ::env(SYNTH_MACRO_LIBS)] && $::env(SYNTH_MACRO_LIBS) ne ""} {
+    set sram_libs $::env(SYNTH_MACRO_LIBS)
+    set sram_lefs $::env(SYNTH_MACRO_LEFS)
+}
 
 set_thread_count $::env(THREADS)
 
 # libraries, macros last
 read_liberty $stdcell_lib
-read_liberty $sram_lib
+foreach lib $sram_libs { read_liberty $lib }
 read_lef -tech $tech_lef
-read_lef -library $stdcell_lef $sram_lef
+read_lef -library $stdcell_lef {*}$sram_lefs
 
 # Keep the scan flops, clock gates, latches, delay cells and the dual-output flops out of mapping.
 # Flops are swapped to scan flops after the floorplan, and only dfrbpq has a scan twin with the same pins.
@@ -39,6 +45,11 @@ close $handle
 set rtl_options {}
 if {[info exists ::env(SYNTH_LANES)] && $::env(SYNTH_LANES) ne ""} {
     lappend rtl_options -parameter LANES=$::env(SYNTH_LANES)
+}
+
+# Text macros of a level, such as a derivative's top name and macro wrapper
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) { lappend rtl_options -define $define }
 }
 read_rtl -top $top {*}$rtl_options {*}$sources
 
