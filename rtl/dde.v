@@ -1,7 +1,19 @@
 // Die-to-die difference engine
 
-module dde #(
-    parameter LANES = 8
+// Level settings, given by a derivative's design file
+`ifndef DDE_TOP
+`define DDE_TOP dde
+`endif
+`ifndef DDE_LANES
+`define DDE_LANES 8
+`endif
+`ifndef DDE_SCAN_CHAINS
+`define DDE_SCAN_CHAINS 17
+`endif
+
+module `DDE_TOP #(
+    parameter LANES       = `DDE_LANES,
+    parameter SCAN_CHAINS = `DDE_SCAN_CHAINS
 ) (
     input                 clk_pix,
     input                 rst_pix_n,
@@ -26,8 +38,8 @@ module dde #(
     output [31:0]         reg_rdata,
     input                 scan_en,
     input                 scan_mode,
-    input  [16:0]         scan_in,
-    output [16:0]         scan_out
+    input  [SCAN_CHAINS-1:0] scan_in,
+    output [SCAN_CHAINS-1:0] scan_out
 );
 
     // Synchronize the resets
@@ -314,8 +326,8 @@ module dde #(
     );
 
     // Tie off scan until insertion
-    wire [16:0] scan_in_unused = scan_in;
+    wire [SCAN_CHAINS-1:0] scan_in_unused = scan_in;
 
-    assign scan_out = 17'd0;
+    assign scan_out = {SCAN_CHAINS{1'b0}};
 
 endmodule

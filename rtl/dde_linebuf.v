@@ -1,5 +1,10 @@
 // Rotating line buffers
 
+// Wrapper of the hi macros, given by a derivative's design file
+`ifndef DDE_SRAM_HI
+`define DDE_SRAM_HI dde_sram
+`endif
+
 module dde_linebuf #(
     parameter LANES = 8
 ) (
@@ -60,7 +65,7 @@ module dde_linebuf #(
         .rdata     (rdata_lo2)
     );
 
-    dde_sram u_sram_hi0 (
+    `DDE_SRAM_HI u_sram_hi0 (
         .clk       (clk),
         .scan_mode (scan_mode),
         .enable    (beat),
@@ -70,7 +75,7 @@ module dde_linebuf #(
         .rdata     (rdata_hi0)
     );
 
-    dde_sram u_sram_hi1 (
+    `DDE_SRAM_HI u_sram_hi1 (
         .clk       (clk),
         .scan_mode (scan_mode),
         .enable    (beat),
@@ -80,7 +85,7 @@ module dde_linebuf #(
         .rdata     (rdata_hi1)
     );
 
-    dde_sram u_sram_hi2 (
+    `DDE_SRAM_HI u_sram_hi2 (
         .clk       (clk),
         .scan_mode (scan_mode),
         .enable    (beat),

@@ -283,8 +283,19 @@ package dde_check_pkg;
 
 endpackage
 
+// Design under test, given by a derivative's design file
+`ifndef DDE_TOP
+`define DDE_TOP dde
+`endif
+`ifndef DDE_LANES
+`define DDE_LANES 8
+`endif
+`ifndef DDE_SCAN_CHAINS
+`define DDE_SCAN_CHAINS 17
+`endif
+
 module dde_tb #(
-    parameter int LANES = 8
+    parameter int LANES = `DDE_LANES
 );
   import dde_model_pkg::*;
   import dde_check_pkg::*;
@@ -330,10 +341,10 @@ module dde_tb #(
   wire [31:0] reg_rdata;
   logic scan_en;
   logic scan_mode;
-  logic [16:0] scan_in;
-  wire [16:0] scan_out;
+  logic [`DDE_SCAN_CHAINS-1:0] scan_in;
+  wire [`DDE_SCAN_CHAINS-1:0] scan_out;
 
-  dde dut (
+  `DDE_TOP dut (
     .clk_pix(clk_pix),
     .rst_pix_n(rst_pix_n),
     .ref_l_data(ref_l_data),

@@ -2,26 +2,37 @@
 
 `timescale 1ns/1ps
 
+// Design under test, given by a derivative's design file
+`ifndef DDE_TOP
+`define DDE_TOP dde
+`endif
+`ifndef DDE_LANES
+`define DDE_LANES 8
+`endif
+`ifndef DDE_SCAN_CHAINS
+`define DDE_SCAN_CHAINS 17
+`endif
+
 module dde_scan_tb;
 
   logic clk = 1'b0;
-  logic [16:0] scan_in;
-  wire [16:0] scan_out;
-  wire [111:0] diff_data;
+  logic [`DDE_SCAN_CHAINS-1:0] scan_in;
+  wire [`DDE_SCAN_CHAINS-1:0] scan_out;
+  wire [14*`DDE_LANES-1:0] diff_data;
   wire diff_valid;
   wire reg_ack;
   wire [31:0] reg_rdata;
 
-  dde dut (
+  `DDE_TOP dut (
     .clk_pix     (clk),
     .rst_pix_n   (1'b0),
-    .ref_l_data  (96'd0),
+    .ref_l_data  ('0),
     .ref_l_valid (1'b0),
     .ref_l_sol   (1'b0),
-    .ref_r_data  (96'd0),
+    .ref_r_data  ('0),
     .ref_r_valid (1'b0),
     .ref_r_sol   (1'b0),
-    .test_data   (96'd0),
+    .test_data   ('0),
     .test_valid  (1'b0),
     .test_sol    (1'b0),
     .diff_data   (diff_data),

@@ -2,9 +2,20 @@
 
 `timescale 1ns/1ps
 
+// Design under test, given by a derivative's design file
+`ifndef DDE_TOP
+`define DDE_TOP dde
+`endif
+`ifndef DDE_LANES
+`define DDE_LANES 8
+`endif
+`ifndef DDE_SCAN_CHAINS
+`define DDE_SCAN_CHAINS 17
+`endif
+
 module dde_xcheck_tb;
 
-  localparam int LANES = 8;
+  localparam int LANES = `DDE_LANES;
 
   logic clk_pix = 1'b0;
   logic clk_reg = 1'b0;
@@ -25,12 +36,12 @@ module dde_xcheck_tb;
   logic [31:0] reg_wdata;
   logic scan_en;
   logic scan_mode;
-  logic [16:0] scan_in;
+  logic [`DDE_SCAN_CHAINS-1:0] scan_in;
   wire [14*LANES-1:0] diff_data;
   wire diff_valid;
   wire reg_ack;
   wire [31:0] reg_rdata;
-  wire [16:0] scan_out;
+  wire [`DDE_SCAN_CHAINS-1:0] scan_out;
 
   int unsigned checked;
   int unsigned unknown;
@@ -38,7 +49,7 @@ module dde_xcheck_tb;
   bit skip_reset;
   bit judging;
 
-  dde dut (
+  `DDE_TOP dut (
     .clk_pix     (clk_pix),
     .rst_pix_n   (rst_pix_n),
     .ref_l_data  (ref_l_data),
