@@ -1,18 +1,17 @@
 # Mandolino-DDE build
 
-TOP := dde
-RTL_LIST ?= rtl/dde.f
-BUILD_DIR ?= build
+# The level: dde, the released block, or dde6, its derivative at six lanes
+LEVEL ?= dde
+include flow/levels/$(LEVEL).mk
+
 SYNTH_DIR ?= $(BUILD_DIR)/synth
 FLOW_DIR ?= $(BUILD_DIR)/flow
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
-THREADS := 8
 SYNTH_CLK_PIX_PERIOD ?= 6.176
 SYNTH_EFFORT ?= medium
-IMAGE ?= doc/img/placed.png
-ROUTED_IMAGE ?= doc/img/routed.png
 PYTHON_EXE ?= /opt/eda/bin/python3
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
@@ -24,19 +23,26 @@ include eco/eco.mk
 
 STAMP := scripts/stamp.sh
 CONSTRAINTS := constraints/dde_func.sdc constraints/dde_shift.sdc constraints/dde_scan.sdc
-LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl
+LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/levels/$(LEVEL).tcl
 ROUTE_SUMMARIES := $(FLOW_DIR)/reports/route_summary.rpt $(FLOW_DIR)/reports/route_summary_shift.rpt
 
+# Views of the level's macros, from the platform where it has them and else from the kit
+macro_view = $(or $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2) $(SRAM_VIEWS)/$(1)/$(2))),$(error no view $(1)/$(2)))
+MACRO_LEFS = $(foreach macro,$(MACROS),$(call macro_view,lef,$(macro).lef))
+MACRO_GDS = $(foreach macro,$(MACROS),$(call macro_view,gds,$(macro).gds))
+MACRO_SLOW_LIBS = $(foreach macro,$(MACROS),$(call macro_view,lib,$(macro)_slow_1p08V_125C.lib))
+MACRO_MODELS = $(foreach macro,$(MACROS),$(SRAM_VIEWS)/verilog/$(macro).v)
+
 GDS_COMMAND = $(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
-	--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	--lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
-	--gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS)) \
+	--gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(addprefix --gds ,$(MACRO_GDS)) \
 	--top $(TOP) $(FLOW_DIR)/7_route.def $(FLOW_DIR)/$(TOP).gds
 
 # RTL sources named by the file list, relative to the checkout or to the list
 RTL_FILES = $(shell test -f $(RTL_LIST) && sed -e 's,//.*,,' -e 's,\#.*,,' $(RTL_LIST) | \
 	while read -r name; do test -z "$$name" || { test -e "$$name" && echo "$$name" || echo "$(dir $(RTL_LIST))$$name"; }; done)
 
+.PHONY: ci-dde ci-dde6 check-released check-released-selftest signoff-dde signoff-dde6
 .PHONY: all synth floorplan pdn scan place place-report cts global-route route extract route-report image image-routed \
 	gds views flow-ci ci check-floorplan check-floorplan-selftest check-route check-route-selftest check-clock-selftest early equivalence \
 	signoff clean FORCE
@@ -58,10 +64,22 @@ equivalence: $(BUILD_DIR)/equivalence.stamp
 image: $(FLOW_DIR)/image.stamp
 image-routed: $(FLOW_DIR)/image_routed.stamp
 gds: $(FLOW_DIR)/gds.stamp
-views: $(HANDOFF_DIR)/base.stamp $(HANDOFF_DIR)/eco.stamp $(HANDOFF_DIR)/dde_173.stamp
+views: $(addprefix $(HANDOFF_DIR)/,$(addsuffix .stamp,$(VIEWS)))
 flow-ci: route-report check-floorplan check-route
-ci: bench-signoff bench-runs-selftest flow-ci check-floorplan-selftest check-route-selftest check-clock-selftest early equivalence xcheck-selftest \
-	scan-check-selftest eco-report eco-report-selftest eco-equivalence grade-report grade-equivalence
+
+# CI builds and checks both levels side by side, each at its own pinned thread count
+ci:
+	$(MAKE) -j2 --output-sync=line ci-level-dde ci-level-dde6
+
+ci-level-%:
+	$(MAKE) -j1 LEVEL=$* ci-$*
+
+ci-dde: bench-signoff bench-runs-selftest flow-ci check-floorplan-selftest check-route-selftest check-clock-selftest early \
+	equivalence xcheck-selftest scan-check-selftest eco-report eco-report-selftest eco-equivalence grade-report \
+	grade-equivalence check-released-selftest
+
+ci-dde6: bench-signoff bench-runs-selftest flow-ci check-floorplan-selftest check-route-selftest check-clock-selftest early \
+	equivalence xcheck-selftest scan-check-selftest
 
 $(SYNTH_DIR)/synth.stamp: FORCE
 	@test -f $(RTL_LIST) || { echo "synth: file list $(RTL_LIST) is missing" >&2; exit 1; }
@@ -103,7 +121,7 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/global_route.stamp FORCE
 
 # Parasitics of the routed layout at each corner, extracted as sign-off extracts them
 $(FLOW_DIR)/extract.stamp: $(FLOW_DIR)/route.stamp FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/extract.log $(FLOW_DIR)/7_route.def flow/extract.tcl flow/settings.tcl \
+	@$(STAMP) $@ $(FLOW_DIR)/extract.log $(FLOW_DIR)/7_route.def flow/extract.tcl flow/settings.tcl flow/levels/$(LEVEL).tcl \
 		-- '$(call extract_command,$(FLOW_DIR)/7_route.def,$(FLOW_DIR)/parasitics)'
 
 $(FLOW_DIR)/route_report.stamp: $(FLOW_DIR)/extract.stamp FORCE
@@ -120,11 +138,11 @@ $(BUILD_DIR)/equivalence.stamp: $(FLOW_DIR)/route_report.stamp FORCE
 	@tail -1 $(BUILD_DIR)/equivalence.log
 
 $(FLOW_DIR)/image.stamp: $(FLOW_DIR)/place.stamp FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/image.log $(FLOW_DIR)/4_place.def flow/image.tcl flow/settings.tcl \
+	@$(STAMP) $@ $(FLOW_DIR)/image.log $(FLOW_DIR)/4_place.def flow/image.tcl flow/settings.tcl flow/levels/$(LEVEL).tcl \
 		-- '$(call image_command,$(FLOW_DIR)/4_place.def,$(IMAGE))'
 
 $(FLOW_DIR)/image_routed.stamp: $(FLOW_DIR)/route.stamp FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/image_routed.log $(FLOW_DIR)/7_route.def flow/image.tcl flow/settings.tcl \
+	@$(STAMP) $@ $(FLOW_DIR)/image_routed.log $(FLOW_DIR)/7_route.def flow/image.tcl flow/settings.tcl flow/levels/$(LEVEL).tcl \
 		scripts/shrink_png.py -- '$(call image_command,$(FLOW_DIR)/7_route.def,$(FLOW_DIR)/routed.png) \
 		&& python3 scripts/shrink_png.py $(FLOW_DIR)/routed.png $(ROUTED_IMAGE)'
 
@@ -154,6 +172,22 @@ $(HANDOFF_DIR)/dde_173.stamp: $(GRADE_LAST).stamp $(GRADE_LAST)_gds.stamp FORCE
 		flow/views.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
 		-- '$(call views_all,$(GRADE_LAST)/$(TOP).odb,$(GRADE_LAST)/parasitics,$(HANDOFF_DIR)/dde_173,$(GRADE_PERIOD),$(GRADE_LAST)/$(TOP).gds)'
 	@ls -l $(HANDOFF_DIR)/dde_173
+
+# The released 8-lane netlist and layouts, rebuilt from this checkout, against their released checksums
+RELEASED_SUMS := tests/cases/released/dde.sha256
+
+check-released: $(SYNTH_DIR)/synth.stamp $(FLOW_DIR)/route.stamp eco grade
+	scripts/check_released.sh $(RELEASED_SUMS) $(BUILD_DIR)
+
+# A netlist with one changed line must fail the comparison
+check-released-selftest: check-released
+	@rm -rf $(BUILD_DIR)/selftest/released && mkdir -p $(BUILD_DIR)/selftest/released/synth
+	sed -e '0,/^  input clk_pix;/s//  input  clk_pix;/' $(SYNTH_DIR)/$(TOP).v >$(BUILD_DIR)/selftest/released/synth/$(TOP).v
+	@if scripts/check_released.sh $(RELEASED_SUMS) $(BUILD_DIR)/selftest/released \
+		>$(BUILD_DIR)/selftest/released/check.log 2>&1; then \
+		echo "check-released-selftest: a changed netlist passed" >&2; exit 1; fi
+	@grep -q 'check_released: FAIL synth/$(TOP).v' $(BUILD_DIR)/selftest/released/check.log
+	@echo "check-released-selftest: the changed netlist failed, the rebuilt files match"
 
 check-floorplan: $(FLOW_DIR)/place.stamp
 	$(call check_command,$(FLOW_DIR)/3_scan.def,$(FLOW_DIR)/4_place.def,)
@@ -187,8 +221,12 @@ check-floorplan-selftest: $(FLOW_DIR)/place.stamp
 		>$(FLOW_DIR)/selftest/crossed_chains.log 2>&1; then \
 		echo "check-floorplan-selftest: crossed scan chains passed" >&2; exit 1; fi
 	@grep 'check_floorplan: FAIL' $(FLOW_DIR)/selftest/crossed_chains.log
+	@if $(call check_command,$(FLOW_DIR)/3_scan.def,$(FLOW_DIR)/4_place.def,tests/cases/check_floorplan/short_chain_limit.tcl) \
+		>$(FLOW_DIR)/selftest/short_chain_limit.log 2>&1; then \
+		echo "check-floorplan-selftest: chains over the length limit passed" >&2; exit 1; fi
+	@grep 'check_floorplan: FAIL longest pixel chain' $(FLOW_DIR)/selftest/short_chain_limit.log
 	$(call check_command,$(FLOW_DIR)/3_scan.def,$(FLOW_DIR)/4_place.def,)
-	@echo "check-floorplan-selftest: 3 bad cases failed, the placed design passed"
+	@echo "check-floorplan-selftest: 4 bad cases failed, the placed design passed"
 
 # The routed design against the CI rules, less what signoff/pending lists
 check-route: $(FLOW_DIR)/route_report.stamp
@@ -219,14 +257,21 @@ signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 
 	tail -45 $(BUILD_DIR)/signoff_$(1).log; test $$status -eq 0 && grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff_$(1).log
 
 # The runs go one after the other: run side by side, 20 minutes apart, the machine ran out of memory
-# while two ran their decks, and the ECO run was killed.
-signoff: $(FLOW_DIR)/route_report.stamp $(FLOW_DIR)/gds.stamp
+# while two ran their decks, and the ECO run was killed. The derivative follows the three released revisions.
+signoff: signoff-$(LEVEL)
+
+signoff-dde6: $(FLOW_DIR)/route_report.stamp $(FLOW_DIR)/gds.stamp
+	$(MAKE) LEVEL=dde6 check-floorplan check-route xcheck scan-check bench-runs-selftest views
+	@$(call signoff_run,$(TOP))
+
+signoff-dde: $(FLOW_DIR)/route_report.stamp $(FLOW_DIR)/gds.stamp
 	$(MAKE) check-floorplan check-route xcheck scan-check bench-runs-selftest
 	@$(call signoff_run,$(TOP))
 	$(MAKE) eco eco-report eco-report-selftest eco-equivalence eco-gds grade-budget grade grade-report \
 		grade-equivalence grade-gds views
 	@$(call signoff_run,$(TOP)_eco)
 	@$(call signoff_run,$(TOP)_173)
+	$(MAKE) LEVEL=dde6 signoff-dde6
 
 early: $(FLOW_DIR)/place.stamp
 	@test -f signoff/$(TOP).toml || { echo "early: signoff/$(TOP).toml is missing" >&2; exit 1; }

@@ -36,7 +36,7 @@ eco-gds: $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round_$(round)_gds.stamp)
 
 # Parasitics of the routed base, extracted as sign-off extracts them
 $(ECO_DIR)/base.stamp: $(ECO_BASE_STAMP) FORCE
-	@$(STAMP) $@ $(ECO_DIR)/base/extract.log $(ECO_BASE)/7_route.def flow/extract.tcl flow/settings.tcl \
+	@$(STAMP) $@ $(ECO_DIR)/base/extract.log $(ECO_BASE)/7_route.def flow/extract.tcl flow/settings.tcl flow/levels/$(LEVEL).tcl \
 		-- '$(call extract_command,$(ECO_BASE)/7_route.def,$(ECO_DIR)/base/parasitics)'
 
 $(foreach round,$(ECO_ROUNDS),$(eval $(ECO_DIR)/round_$(round).stamp: $(call eco_input,$(round)).stamp))

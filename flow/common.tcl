@@ -90,11 +90,11 @@ proc save_stage {name} {
     puts "stage: wrote $build_dir/$name.odb and $name.def"
 }
 
-# Find instances of a master whose names match a pattern
-proc find_instances {master pattern} {
+# Find instances of any of the masters whose names match a pattern
+proc find_instances {masters pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+        if {[[$inst getMaster] getName] in $masters && [string match $pattern [$inst getName]]} {
             lappend found $inst
         }
     }
@@ -115,11 +115,11 @@ proc microns {value} {
 
 # Give the bounding box of each macro row, in microns
 proc macro_row_boxes {} {
-    global macro_rows macro_master
+    global macro_rows macro_masters
     set boxes [dict create]
     foreach {row entry} $macro_rows {
         set box {}
-        foreach inst [find_instances $macro_master [lindex $entry 0]] {
+        foreach inst [find_instances $macro_masters [lindex $entry 0]] {
             set bbox [$inst getBBox]
             set corners [list [microns [$bbox xMin]] [microns [$bbox yMin]] [microns [$bbox xMax]] [microns [$bbox yMax]]]
             if {$box eq ""} {

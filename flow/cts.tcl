@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # Take the macro clock pins off the clock net. They get a shallower branch of their own once the
 # registers' tree stands, since the tree builder would balance them with the registers.
 set macro_clock_pins {}
-foreach inst [find_instances $macro_master *] {
+foreach inst [find_instances $macro_masters *] {
     set pin [$inst findITerm A_CLK]
     $pin disconnect
     lappend macro_clock_pins $pin
@@ -50,7 +50,7 @@ $branch setPlacementStatus PLACED
 global_connect
 foreach {row entry} $macro_rows {
     set pins {}
-    foreach inst [find_instances $macro_master [lindex $entry 0]] { lappend pins "[$inst getName]/A_CLK" }
+    foreach inst [find_instances $macro_masters [lindex $entry 0]] { lappend pins "[$inst getName]/A_CLK" }
     lassign [dict get $rows $row] x0 y0 x1 y1
     set y [expr {[lindex $entry 1] eq "R0" ? $y0 - $pin_keepout - ($channel_rows + 1) * $row_height : $y1 + $pin_keepout + ($channel_rows + 1) * $row_height}]
     insert_buffer -buffer_cell $macro_clock_cell -load_pins [get_pins $pins] -location [list [expr {($x0 + $x1) / 2}] $y] \

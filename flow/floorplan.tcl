@@ -72,12 +72,28 @@ make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
+# Find each row's three macros. The rows may hold macros of different widths, but of one height.
+lassign $core core_x0 core_y0 core_x1 core_y1
+set row_instances [dict create]
+set macro_heights {}
+foreach {row entry} $macro_rows {
+    set pattern [lindex $entry 0]
+    set instances [find_instances $macro_masters $pattern]
+    if {[llength $instances] != 3} {
+        puts stderr "floorplan: row $row pattern $pattern finds [llength $instances] macros, not 3"
+        exit 1
+    }
+    dict set row_instances $row $instances
+    foreach inst $instances { lappend macro_heights [microns [[$inst getMaster] getHeight]] }
+}
+set macro_height [lindex $macro_heights 0]
+if {[llength [lsort -unique -real $macro_heights]] != 1} {
+    puts stderr "floorplan: the macros differ in height ([lsort -unique -real $macro_heights] um)"
+    exit 1
+}
+
 # Stack the macro rows, A and D at the core's edges and B and C back to back at its middle, a whole number of
 # rows apart with at least macro_pair_space between them
-lassign $core core_x0 core_y0 core_x1 core_y1
-set macro [$db findMaster $macro_master]
-set macro_width [microns [$macro getWidth]]
-set macro_height [microns [$macro getHeight]]
 set macro_rows_height [expr {ceil($macro_height / $row_height) * $row_height}]
 set pair_height [expr {ceil((2 * $macro_height + $macro_pair_space) / $row_height) * $row_height}]
 set middle [expr {$core_y0 + round(($core_height - $pair_height) / 2 / $row_height) * $row_height}]
@@ -86,27 +102,29 @@ set row_bottom [dict create \
     B $middle \
     C [expr {$middle + $pair_height - $macro_height}] \
     D [expr {$core_y1 - $macro_rows_height}]]
-set row_span [expr {3 * $macro_width + 2 * $macro_gap}]
-set row_x0 [expr {$core_x0 + round(($core_width - $row_span) / 2 / $site_width) * $site_width}]
-set row_x1 [expr {$row_x0 + $row_span}]
+
+# Centre each row in x
+set row_span [dict create]
 set macro_places {}
 foreach {row entry} $macro_rows {
-    lassign $entry pattern orientation
-    set instances [find_instances $macro_master $pattern]
-    if {[llength $instances] != 3} {
-        puts stderr "floorplan: row $row pattern $pattern finds [llength $instances] macros, not 3"
-        exit 1
-    }
-    set x $row_x0
+    set orientation [lindex $entry 1]
+    set instances [dict get $row_instances $row]
+    set macro_width [microns [[[lindex $instances 0] getMaster] getWidth]]
+    set span [expr {3 * $macro_width + 2 * $macro_gap}]
+    set x0 [expr {$core_x0 + round(($core_width - $span) / 2 / $site_width) * $site_width}]
+    dict set row_span $row [list $x0 [expr {$x0 + $span}] $macro_width]
+    set x $x0
     foreach inst $instances {
         set y [dict get $row_bottom $row]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
         puts [format "floorplan: row %s %s at (%.2f, %.2f) %s" $row [$inst getName] $x $y $orientation]
-        lappend macro_places [list $row $inst $x $y $orientation]
+        lappend macro_places [list $row $inst $x $y $orientation $macro_width]
         set x [expr {$x + $macro_width + $macro_gap}]
     }
 }
+lassign [dict get $row_span B] centre_x0 centre_x1
+lassign [dict get $row_span D] north_x0 north_x1
 
 # Cut the rows at the macros and across the gaps between them, so no rail runs over a macro
 cut_rows -halo_width_x [expr {$macro_gap / 2}] -halo_width_y $pin_keepout
@@ -118,7 +136,7 @@ proc block_area {x0 y0 x1 y1} {
     odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]
 }
 foreach place $macro_places {
-    lassign $place row inst x y orientation
+    lassign $place row inst x y orientation macro_width
     set top [expr {$y + $macro_height}]
     if {$orientation eq "R0"} {
         block_area [expr {$x - $macro_halo}] [expr {$y - $pin_keepout}] [expr {$x + $macro_width + $macro_halo}] [expr {$top + $macro_halo}]
@@ -128,9 +146,10 @@ foreach place $macro_places {
 }
 foreach row {A B C D} {
     set y [dict get $row_bottom $row]
-    block_area $row_x0 $y $row_x1 [expr {$y + $macro_height}]
+    lassign [dict get $row_span $row] x0 x1
+    block_area $x0 $y $x1 [expr {$y + $macro_height}]
 }
-block_area $row_x0 [dict get $row_bottom B] $row_x1 [expr {[dict get $row_bottom C] + $macro_height}]
+block_area $centre_x0 [dict get $row_bottom B] $centre_x1 [expr {[dict get $row_bottom C] + $macro_height}]
 
 # Keep the placer out of the mouths of the gaps between macros, on their pin-edge side, so that the routes
 # through a gap can fan out before they reach the cells
@@ -138,6 +157,7 @@ set mouth_depth [expr {$pin_keepout + $gap_mouth_rows * $row_height}]
 foreach {row entry} $macro_rows {
     set orientation [lindex $entry 1]
     set y [dict get $row_bottom $row]
+    lassign [dict get $row_span $row] row_x0 row_x1 macro_width
     if {$orientation eq "R0"} {
         set y0 [expr {$y - $mouth_depth}]
         set y1 $y
@@ -156,7 +176,7 @@ foreach {row entry} $macro_rows {
 # tie cells of its constant pins), so the rest of the channel stays free for its pin wiring.
 set channel_height [expr {$channel_rows * $row_height}]
 foreach place $macro_places {
-    lassign $place row inst x y orientation
+    lassign $place row inst x y orientation macro_width
     if {$orientation eq "R0"} {
         set y1 [expr {$y - $pin_keepout}]
         set y0 [expr {$y1 - $channel_height}]
@@ -197,7 +217,7 @@ foreach place $macro_places {
 
 # Hold the register block in the north-east corner below its pins, so that the register chain can start
 # and end near the north edge. Other cells may share the corner.
-set corner_x0 [expr {$row_x1 + $macro_halo}]
+set corner_x0 [expr {$north_x1 + $macro_halo}]
 set corner_y0 [expr {[dict get $row_bottom D] - $register_corner_rows * $row_height}]
 set region [odb::dbRegion_create $block register_corner]
 $region setRegionType INCLUSIVE
@@ -215,7 +235,7 @@ puts [format "floorplan: register corner from (%.1f, %.1f) holds %d cells of %s"
 # Hold the arbiter beside the east ends of the centre rows, next to the difference pins. Left free, the
 # placer spread its three register stages over the whole path from the lanes, and the threshold compare
 # then drove 1,000 um of wire in its own cycle. Fenced, the lanes' transfer cycle carries that wire.
-set arbiter_x0 [expr {$row_x1 + $macro_halo}]
+set arbiter_x0 [expr {$centre_x1 + $macro_halo}]
 set arbiter_y0 [expr {[dict get $row_bottom B] - $arbiter_reach_rows * $row_height}]
 set arbiter_y1 [expr {[dict get $row_bottom C] + $macro_height + $arbiter_reach_rows * $row_height}]
 set region [odb::dbRegion_create $block arbiter_east]
@@ -240,8 +260,8 @@ puts [format "floorplan: arbiter from (%.1f, %.1f) to (%.1f, %.1f) holds %d cell
 set band_ab [list [expr {[dict get $row_bottom A] + $macro_height}] [dict get $row_bottom B]]
 set band_cd [list [expr {[dict get $row_bottom C] + $macro_height}] [dict get $row_bottom D]]
 set centre [list [dict get $row_bottom B] [expr {[dict get $row_bottom C] + $macro_height}]]
-set west_end [list $core_x0 [expr {$row_x0 - $macro_halo}]]
-set east_end [list [expr {$row_x1 + $macro_halo}] $core_x1]
+set west_end [list $core_x0 [expr {$north_x0 - $macro_halo}]]
+set east_end [list [expr {$north_x1 + $macro_halo}] $core_x1]
 set segment_spans [dict create]
 foreach {name edge patterns stretch from to} $pin_segments {
     lassign [set $stretch] low high

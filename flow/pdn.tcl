@@ -25,7 +25,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Cross every macro's upright Metal4 supply pins with Metal5 straps, which the TopMetal1 straps join
-define_pdn_grid -name macros -macro -cells $macro_master -grid_over_boundary -halo {0 0 0 0}
+define_pdn_grid -name macros -macro -cells $macro_masters -grid_over_boundary -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
 add_pdn_connect -grid macros -layers {Metal5 TopMetal1}

@@ -30,6 +30,20 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Put a buffer on every port, also where the logic stands next to its pin
 buffer_ports -inputs -outputs
+
+# Hold the buffers of some ports in the fenced group of the logic that they serve
+foreach {pattern group_name} $port_buffer_groups {
+    set group [$block findGroup $group_name]
+    set members 0
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            $group addInst [$iterm getInst]
+            incr members
+        }
+    }
+    puts "place: $members buffers of ports $pattern join $group_name"
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

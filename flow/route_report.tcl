@@ -100,7 +100,7 @@ create_clock -name clk_pix -period $flow_clk_pix_period [get_ports clk_pix]
 set_propagated_clock [all_clocks]
 
 # Check that every macro is placed on the grid inside the core, fixed and clear of the others
-set macros [find_instances $macro_master *]
+set macros [find_instances $macro_masters *]
 set core [$block getCoreArea]
 set grid [um [[ord::get_db_tech] getManufacturingGrid]]
 set illegal 0

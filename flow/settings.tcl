@@ -3,14 +3,9 @@
 # Views of the kit as the flow and sign-off read them. The platform's copies of the kit's LEF name the
 # generated vias that sign-off's technology LEF knows, so a DEF from the kit's own LEF does not load there.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform/lef/sg13g2_tech.lef
-set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef]
-set corner_libs [dict create \
-    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-               $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib] \
-    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-               $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]]
-set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set corner_suffixes [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 
 # Sign-off extracts with the kit's nominal rules and times the slow corner with 12% more capacitance and
 # the fast corner with 12% less, so every timing stage of the flow scales its wires the same way.
@@ -20,8 +15,7 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 
-# design and constraints
-set top dde
+# constraints
 set sdc_func constraints/dde_func.sdc
 set sdc_scan constraints/dde_scan.sdc
 set sdc_shift constraints/dde_shift.sdc
@@ -35,10 +29,6 @@ set die_aspect 1.5
 set core_margin_x [expr {42 * 0.48}]
 set core_margin_y [expr {6 * 3.78}]
 
-# Leave the outline empty to size it from the netlist; give both figures once the outline is frozen.
-# Frozen at RTL freeze: the figures that 66% starting utilization gave on the frozen netlist.
-set frozen_die_width 2567.52
-set frozen_die_height 1712.34
 
 # floorplan: macro rows, south to north, each a pattern of the instances and their orientation
 set macro_rows {
@@ -60,6 +50,7 @@ set channel_max_fill 0.70
 set band_max_fill 0.67
 set register_block_pattern u_regs.*
 set register_corner_rows 20
+set port_buffer_groups {}
 set arbiter_pattern u_arbiter.*
 set arbiter_reach_rows 0
 
@@ -107,14 +98,14 @@ set scan_swap {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
-# scan chains: 16 on clk_pix in strips by x and the last on clk_reg, each laid as two columns that cross
-# the centre macro rows once each, swept in bands of two rows
-set scan_chain_count 17
-set scan_register_chain 16
+# scan chains: those on clk_pix in strips by x and the last on clk_reg, each laid as two columns that
+# cross the centre macro rows once each, swept in bands of two rows
 set scan_columns 2
 set scan_band [expr {2 * $row_height}]
 set scan_end_reach 350.0
 set scan_length_spread 4
+# Longest chain of the routed base, which bounds shift time on the tester for every level
+set scan_longest_chain 905
 
 # placement, with the cells that repairs must not add
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
@@ -145,3 +136,32 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # timing repair after the tree and after global routing, aimed past the base period for the ECO period
 set setup_repair_margin 0.2
 set hold_repair_margin 0.1
+
+# Take the level's own settings: the base block or a derivative
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "dde"}]
+set level_file [file join [file dirname [info script]] levels $level.tcl]
+if {![file exists $level_file]} {
+    puts stderr "settings: level $level has no settings file $level_file"
+    exit 1
+}
+source $level_file
+
+# Read each macro's views from the platform where it has them, else from the kit
+proc macro_view {master kind {corner ""}} {
+    global platform sram_views corner_suffixes
+    set name [expr {$kind eq "lef" ? "$master.lef" : "${master}_[dict get $corner_suffixes $corner].lib"}]
+    foreach folder [list $platform $sram_views] {
+        if {[file exists $folder/$kind/$name]} { return $folder/$kind/$name }
+    }
+    puts stderr "settings: no $kind view of $master"
+    exit 1
+}
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
+set corner_libs [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]]
+foreach master $macro_masters {
+    lappend cell_lefs [macro_view $master lef]
+    dict lappend corner_libs slow [macro_view $master lib slow]
+    dict lappend corner_libs fast [macro_view $master lib fast]
+}

@@ -10,11 +10,9 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 file mkdir $views_dir
 
 # Each corner's Liberty and the SPEF file that it is timed on
-set view_corner_libs [dict create \
-    slow [dict get $corner_libs slow] \
-    typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-               $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib] \
-    fast [dict get $corner_libs fast]]
+set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $macro_masters { lappend typ_libs [macro_view $master lib typ] }
+set view_corner_libs [dict create slow [dict get $corner_libs slow] typ $typ_libs fast [dict get $corner_libs fast]]
 set view_corner_spef [dict create slow slow typ nominal fast fast]
 
 # Read one corner alone, since with several loaded every view would get the slow clock-to-output

@@ -63,27 +63,30 @@ verdict [expr {abs($utilization - $target_utilization) <= 0.01}] \
     [format "utilization at the start of placement %.2f%% against %.0f%% +-1%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 
 # macro rows, orientation and pin edges
-set macro [[ord::get_db] findMaster $macro_master]
-set pin_y {}
-foreach mterm [$macro getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} continue
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] { lappend pin_y [microns [$box yMin]] [microns [$box yMax]] }
+set pins_on_bottom [dict create]
+foreach master $macro_masters {
+    set macro [[ord::get_db] findMaster $master]
+    set pin_y {}
+    foreach mterm [$macro getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] { lappend pin_y [microns [$box yMin]] [microns [$box yMax]] }
+        }
     }
+    dict set pins_on_bottom $master [expr {[tcl::mathfunc::max {*}$pin_y] < [microns [$macro getHeight]] / 2}]
 }
-set pins_on_bottom [expr {[tcl::mathfunc::max {*}$pin_y] < [microns [$macro getHeight]] / 2}]
 set facing_wanted {A north B south C north D south}
 set row_boxes [macro_row_boxes]
 set core_centre [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2}]
 set macro_count 0
 foreach {row entry} $macro_rows {
     lassign $entry pattern orientation
-    set instances [find_instances $macro_master $pattern]
+    set instances [find_instances $macro_masters $pattern]
     verdict [expr {[llength $instances] == 3}] "row $row holds [llength $instances] macros matching $pattern"
     foreach inst $instances {
         incr macro_count
         set placed [$inst getOrient]
-        set facing [expr {($placed eq "R0") == $pins_on_bottom ? "south" : "north"}]
+        set facing [expr {($placed eq "R0") == [dict get $pins_on_bottom [[$inst getMaster] getName]] ? "south" : "north"}]
         if {$placed ni {R0 MX}} { set facing "sideways" }
         verdict [expr {$placed eq $orientation && $facing eq [dict get $facing_wanted $row]}] \
             "row $row [$inst getName] is $placed with pins $facing, wanted $orientation with pins [dict get $facing_wanted $row]"
@@ -93,7 +96,7 @@ foreach {row entry} $macro_rows {
     set centre [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
     verdict [expr {abs($centre - $core_centre) < 1.0}] [format "row %s is centred in x (%.2f um off)" $row [expr {$centre - $core_centre}]]
 }
-verdict [expr {$macro_count == [llength [find_instances $macro_master *]]}] "every macro stands in a row"
+verdict [expr {$macro_count == [llength [find_instances $macro_masters *]]}] "every macro stands in a row"
 set a [dict get $row_boxes A]
 set b [dict get $row_boxes B]
 set c [dict get $row_boxes C]
@@ -107,7 +110,7 @@ verdict [expr {[lindex $a 3] < [lindex $b 1] && $pair_space >= $macro_pair_space
         $pair_space $macro_pair_space]
 
 # keep-outs: no standard cell on a macro, its halo or the keep-out at its pin edge
-foreach inst [find_instances $macro_master *] {
+foreach inst [find_instances $macro_masters *] {
     set bbox [$inst getBBox]
     set x0 [expr {[microns [$bbox xMin]] - $macro_halo}]
     set x1 [expr {[microns [$bbox xMax]] + $macro_halo}]
@@ -279,6 +282,8 @@ verdict [expr {$on_chains == $scan_flops}] "$on_chains of $scan_flops scan flops
 if {[llength $pixel_lengths]} {
     set spread [expr {[tcl::mathfunc::max {*}$pixel_lengths] - [tcl::mathfunc::min {*}$pixel_lengths]}]
     verdict [expr {$spread <= $scan_length_spread}] "pixel chains differ in length by $spread flops (at most $scan_length_spread)"
+    set longest [tcl::mathfunc::max {*}$pixel_lengths]
+    verdict [expr {$longest <= $scan_longest_chain}] "longest pixel chain $longest flops (at most $scan_longest_chain, the base's longest)"
 }
 
 if {$failures} {

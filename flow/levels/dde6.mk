@@ -1,0 +1,14 @@
+# dde6 level, the derivative at six lanes
+
+TOP := dde6
+RTL_LIST ?= rtl/dde6.f
+RTL_DEFINES := DDE_TOP=dde6 DDE_LANES=6 DDE_SCAN_CHAINS=14 DDE_SRAM_HI=dde_sram_narrow
+BUILD_ROOT ?= build
+BUILD_DIR ?= $(BUILD_ROOT)/dde6
+MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+IMAGE ?= doc/img/dde6_placed.png
+ROUTED_IMAGE ?= doc/img/dde6_routed.png
+BENCH_RUNS_LIST := tb/bench_runs_dde6.txt
+BENCH_RUNS_BAD_LIST := tb/bench_runs_dde6_bad.txt
+THREADS := 6
+VIEWS := base
