@@ -36,7 +36,7 @@ SCAN_NETLIST ?= $(FLOW_DIR)/7_route.v
 SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.rpt
 
 # $(1): netlist, $(2): folder of the include
-scan_trace_command = mkdir -p $(2) && python3 scripts/scan_trace.py $(1) $(SCAN_REPORT) $(2)/chains.svh
+scan_trace_command = mkdir -p $(2) && python3 scripts/scan_trace.py $(1) $(SCAN_REPORT) $(2)/chains.svh $(SCAN_CHAINS)
 scan_sim_command = poppy sim $(SIM_CELLS) $(SIM_SRAM) $(SIM_DEFINES) $(1) +incdir+$(2) tests/scan/dde_scan_tb.sv \
 	-nospecify --top dde_scan_tb --seed 1
 
