@@ -1,6 +1,7 @@
 # dde level
 
 TOP := dde
+SCAN_CHAINS := 17
 RTL_LIST ?= rtl/dde.f
 RTL_DEFINES :=
 BUILD_ROOT ?= build

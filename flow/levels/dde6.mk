@@ -1,8 +1,9 @@
 # dde6 level, the derivative at six lanes
 
 TOP := dde6
+SCAN_CHAINS := 14
 RTL_LIST ?= rtl/dde6.f
-RTL_DEFINES := DDE_TOP=dde6 DDE_LANES=6 DDE_SCAN_CHAINS=14 DDE_SRAM_HI=dde_sram_narrow
+RTL_DEFINES := DDE_TOP=dde6 DDE_LANES=6 DDE_SCAN_CHAINS=$(SCAN_CHAINS) DDE_SRAM_HI=dde_sram_narrow
 BUILD_ROOT ?= build
 BUILD_DIR ?= $(BUILD_ROOT)/dde6
 MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
