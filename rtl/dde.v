@@ -1,9 +1,6 @@
 // Die-to-die difference engine
 
 // Level settings, given by a derivative's design file
-`ifndef DDE_TOP
-`define DDE_TOP dde
-`endif
 `ifndef DDE_LANES
 `define DDE_LANES 8
 `endif
@@ -11,7 +8,12 @@
 `define DDE_SCAN_CHAINS 17
 `endif
 
-module `DDE_TOP #(
+// Name the module after its level
+`ifdef DDE6
+module dde6 #(
+`else
+module dde #(
+`endif
     parameter LANES       = `DDE_LANES,
     parameter SCAN_CHAINS = `DDE_SCAN_CHAINS
 ) (

@@ -284,9 +284,6 @@ package dde_check_pkg;
 endpackage
 
 // Design under test, given by a derivative's design file
-`ifndef DDE_TOP
-`define DDE_TOP dde
-`endif
 `ifndef DDE_LANES
 `define DDE_LANES 8
 `endif
@@ -344,7 +341,11 @@ module dde_tb #(
   logic [`DDE_SCAN_CHAINS-1:0] scan_in;
   wire [`DDE_SCAN_CHAINS-1:0] scan_out;
 
-  `DDE_TOP dut (
+`ifdef DDE6
+  dde6 dut (
+`else
+  dde dut (
+`endif
     .clk_pix(clk_pix),
     .rst_pix_n(rst_pix_n),
     .ref_l_data(ref_l_data),

@@ -3,9 +3,6 @@
 `timescale 1ns/1ps
 
 // Design under test, given by a derivative's design file
-`ifndef DDE_TOP
-`define DDE_TOP dde
-`endif
 `ifndef DDE_LANES
 `define DDE_LANES 8
 `endif
@@ -23,7 +20,11 @@ module dde_scan_tb;
   wire reg_ack;
   wire [31:0] reg_rdata;
 
-  `DDE_TOP dut (
+`ifdef DDE6
+  dde6 dut (
+`else
+  dde dut (
+`endif
     .clk_pix     (clk),
     .rst_pix_n   (1'b0),
     .ref_l_data  ('0),

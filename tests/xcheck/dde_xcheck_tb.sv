@@ -3,9 +3,6 @@
 `timescale 1ns/1ps
 
 // Design under test, given by a derivative's design file
-`ifndef DDE_TOP
-`define DDE_TOP dde
-`endif
 `ifndef DDE_LANES
 `define DDE_LANES 8
 `endif
@@ -49,7 +46,11 @@ module dde_xcheck_tb;
   bit skip_reset;
   bit judging;
 
-  `DDE_TOP dut (
+`ifdef DDE6
+  dde6 dut (
+`else
+  dde dut (
+`endif
     .clk_pix     (clk_pix),
     .rst_pix_n   (rst_pix_n),
     .ref_l_data  (ref_l_data),
