@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it and who had only the requirements and the plan. They worked concrete
 cases through it by reading and arithmetic. A second review of the plan
-added the cases R-1 to R-5. Every fix below is in the specification or the
-interface document, and no requirement was eased. The last column names the
-bench run (``+test=...``) or the flow run that covers the case.
+added the cases R-1 to R-5, and the review of the derivative ``dde6``
+(specification, Derivative at 6 lanes) added DR-10 to DR-12. Every fix
+below is in the specification or the interface document, and no
+requirement was eased. The last column names the bench run
+(``+test=...``) or the flow run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +164,52 @@ bench run (``+test=...``) or the flow run that covers the case.
        every load enable changes on a clock edge. Drift reads return zero
        until the first snapshot after a register reset.
      - ``cdc``: resets in every cycle of both transfers.
+   * - DR-10
+     - Choosing the ``hi`` macro by width needs a generate block, which
+       adds its own scope to every instance inside it. At 8 lanes every
+       macro (``u_ref_l.u_linebuf.u_sram_hi0.u_macro`` and the rest) would
+       be renamed in the released DEF, the ECO rounds, which find cells by
+       name, would no longer rebuild, and equivalence would not show it.
+     - high
+     - The 256x32 has a wrapper of its own, and the line buffer takes the
+       ``hi`` wrapper's module name from a text macro whose default is the
+       released wrapper. Only ``dde6``'s design file sets it, so nothing
+       that the 8-lane levels elaborate gains a scope or a new name. If
+       this could not hold, ``dde6`` would keep the 256x48 and the miss
+       would be listed.
+     - ``make synth`` at 8 lanes writes the released netlist (same
+       SHA-256). On every landing CI compares the 8-lane netlist and
+       routed DEF with the released checksums (``make check-released``),
+       which is shown to fail on a changed file. The release run shows the
+       three released DEFs and GDS unchanged.
+   * - DR-11
+     - With 12 ``clk_pix`` chains and the ``clk_reg`` chain at index 12,
+       the one scan-port constraint file (chains 0 to 15 on ``clk_pix``,
+       16 on ``clk_reg``) names bits 13 to 16 that ``dde6`` lacks and gives
+       ``scan_out[12]``, driven from ``clk_reg``, a ``clk_pix`` delay. That
+       output is then unconstrained in functional mode, as in DR-6, and
+       the chains run about 25 flip-flops longer than the base's.
+     - medium
+     - The chain count is a setting of the level. ``dde6`` has 13
+       ``clk_pix`` chains of about 860 flip-flops and the ``clk_reg`` chain
+       on the last index (``scan_in[13:0]``), and the scan ports and the
+       scan-port constraints follow the count.
+     - Early sign-off and check_setup in functional mode on ``dde6``'s
+       placed database, with no unconstrained endpoint and no constraint
+       that matches nothing. ``make scan-check`` at ``dde6`` shifts every
+       chain, and the floorplan check reports the chain lengths against
+       the base's longest.
+   * - DR-12
+     - The repository holds one design at full size with no reduced
+       stand-in, and CI aims at 30 minutes. A second top with its own flow
+       on every landing could read as a second design beside the block and
+       could push CI past its aim.
+     - medium
+     - None to the design. ``dde6`` is the same RTL at a lane count that
+       the requirements accept. It is built at its own full size and gets
+       its own sign-off as a derivative of the block, in the way the ECO
+       revision and the speed grade are revisions of it. Its records call
+       it a derivative, the released block stays first in the README, and
+       the two levels' flows run side by side in CI at pinned thread
+       counts.
+     - CI's time on a clean clone with ``dde6`` in it is recorded.

@@ -104,17 +104,17 @@ fill and density are left to the chip.
 Clocks
 ------
 
-==========  ===========  ============  ===============================
-clock       functional   scan shift    insertion delay (base, slow)
-==========  ===========  ============  ===============================
-``clk_pix`` 6.430 ns     40 ns         2.27 ns
-            (base),
-            6.176 ns
-            (ECO),
-            5.787 ns
-            (dde_173)
-``clk_reg`` 40 ns        40 ns         0.98 ns
-==========  ===========  ============  ===============================
+============  ===========  ============  ===============================
+clock         functional   scan shift    insertion delay (base, slow)
+============  ===========  ============  ===============================
+``clk_pix``   6.430 ns     40 ns         2.27 ns
+              (base),
+              6.176 ns
+              (ECO),
+              5.787 ns
+              (dde_173)
+``clk_reg``   40 ns        40 ns         0.98 ns
+============  ===========  ============  ===============================
 
 The two clocks are asynchronous to each other. The port budgets below count
 from the mean clock arrival at the block's own registers, which is the
@@ -174,3 +174,41 @@ ports                               clock         budget
 ==================================  ============  ====================
 
 The same figures hold in functional and shift mode and in every revision.
+
+Derivative at 6 lanes
+---------------------
+
+``dde6`` is the block at 6 lanes, for a chip that carries more blocks than
+the image ASIC's four. Each copy covers 1,536 columns of the sensor line
+(six 256-column taps) at the base revision's ``clk_pix`` of 6.430 ns, which
+serves line rates up to 540 kHz. It has no ECO revision or speed grade. Its
+top cell and every view are named ``dde6`` (``dde6.gds``, ``dde6.lef``,
+``dde6_slow.lib`` and so on), so it can stand on one chip beside ``dde``
+or other blocks without a name clash.
+
+The pixel inputs are on the west edge, the difference bus on the east edge,
+and the register port and scan on the north edge, as in ``dde``, and no pin
+is on the south edge. The outline is stated in the specification
+(Mandolino-DDE specification, Derivative at 6 lanes), and the pin positions
+are those of ``dde6.lef``. The clocks, resets, port budgets, power pins and
+fill are as for ``dde``. These items differ:
+
+==================  ==========================  ==============================
+item                ``dde``                     ``dde6``
+==================  ==========================  ==============================
+columns             2,048                       1,536
+pixel data ports    96 bits each                72 bits each
+``diff_data``       112 bits                    84 bits
+pins by edge        west 296, east 113,         west 224, east 85,
+                    north 113                   north 107
+scan chains         17 (16 on ``clk_pix``,      14 (13 on ``clk_pix``,
+                    chain 16 on ``clk_reg``)    chain 13 on ``clk_reg``)
+ID register         0xDDE00008                  0xDDE00006
+``hi`` line macros  256x48                      256x32
+==================  ==========================  ==============================
+
+You build the derivative with ``make LEVEL=dde6 <target>``, for example
+``make LEVEL=dde6 route``. Every build of the level goes to
+``build/dde6/``, its hand-off views included, which are the same set of
+files as each revision's folder with the name ``dde6``. Without ``LEVEL``
+the targets build ``dde``. Note that ``dde6`` is not signed off yet.

@@ -1,15 +1,17 @@
 Mandolino-DDE interface
 =======================
 
-This document gives what is seen at the ports and registers of ``dde``,
-fully enough to verify the block from. The arithmetic and the line rules are
-in the specification (Mandolino-DDE specification).
+This document gives what is seen at the ports and registers of ``dde``
+and of its 6-lane derivative ``dde6``, fully enough to verify the block
+from. The arithmetic and the line rules are in the specification
+(Mandolino-DDE specification).
 
 Ports
 -----
 
-Widths follow ``LANES`` and are shown for 8 lanes. All pixel ports are
-synchronous to ``clk_pix`` and all register ports to ``clk_reg``.
+Widths follow ``LANES`` and are shown for 8 lanes. Those of ``dde6`` are
+in Derivative at 6 lanes, below. All pixel ports are synchronous to
+``clk_pix`` and all register ports to ``clk_reg``.
 
 ==================  =====  ==========  ===============================================
 port                dir    width       function
@@ -217,7 +219,7 @@ must end on the register side before the pixel side may load its next
 snapshot.
 
 ==================  =================================================  ===================================================
-reset               the domain's own state                            what the other domain sees
+reset               the domain's own state                             what the other domain sees
 ==================  =================================================  ===================================================
 rst_pix_n alone     pipeline cleared, ``diff_valid`` low, offsets      the register port keeps working; STATUS.PIX_RESET
                     zero, active set at the defaults, staged set       is set; drift registers keep the last snapshot;
@@ -253,3 +255,31 @@ drop ``reg_req`` first if the access must not repeat. After a pixel
 reset you must apply the settings again, since the active set returns to
 the defaults. When both resets are low together, whether STATUS.PIX_RESET
 is set after the releases is free, so clear it before you rely on it.
+
+Derivative at 6 lanes
+---------------------
+
+``dde6`` has the ports, registers and behaviour of ``dde`` at 6 lanes, and
+its top module is named ``dde6``. Only the widths below and the value of ID
+differ. The scan port is narrower because the derivative has 14 chains.
+
+==================  =====  ==========  ===============================================
+port                dir    width       function
+==================  =====  ==========  ===============================================
+ref_l_data          in     72          left reference beat, lane k in bits 12k+11:12k
+ref_r_data          in     72          right reference beat
+test_data           in     72          test beat, one line behind the references
+diff_data           out    84          lane k: difference in 14k+12:14k, flag in 14k+13
+scan_in             in     14          scan chain inputs (0 to 12 on clk_pix, 13 on clk_reg)
+scan_out            out    14          scan chain outputs
+==================  =====  ==========  ===============================================
+
+=======  ============  ======  ============  ========================================
+address  name          access  reset         contents
+=======  ============  ======  ============  ========================================
+0x00     ID            RO      0xDDE00006    block code, 6 lanes
+=======  ============  ======  ============  ========================================
+
+Lane ``k`` carries columns ``256k`` to ``256k + 255`` of the derivative's
+1,536 columns. Everything else, the reset lengths included, is as for
+``dde`` at 6.430 ns.

@@ -8,7 +8,8 @@ pixel's position with a sub-pixel offset that a drift tracker keeps up to
 date, and sends out a 13-bit arbitrated difference and a candidate flag for
 every pixel. The block is one flat level in IHP SG13G2 with twelve SRAM
 macros. It is signed off at 155.5 MHz and raised to 161.9 MHz by a timing ECO
-on the routed database.
+on the routed database. The derivative ``dde6`` is the same block at six
+lanes for a chip that carries more blocks (Derivative at 6 lanes).
 
 The ports and the register map are specified in the interface document
 (Mandolino-DDE interface). This document gives the function, the arithmetic,
@@ -24,7 +25,7 @@ Every lane is one 256-column sensor tap. The planned value is 8, and values
 5 to 8 are accepted. The value is set from trial synthesis (see the run
 table in ``runs/``). The testbench and its reference model take the same
 parameter. Sign-off's bench runs at 8 lanes, and short runs at 5, 6 and 7
-lanes are part of CI.
+lanes are part of CI. For the derivative ``dde6`` it runs at 6 lanes.
 
 Line structure
 --------------
@@ -383,14 +384,14 @@ is all ones.
 Clocks, resets and modes
 ------------------------
 
-========  ===========  =====================  ==========================
-clock     period       uncertainty (setup)    use
-========  ===========  =====================  ==========================
-clk_pix   6.430 ns     0.19 ns                pixel pipeline, tracker
+========  =============  =====================  ==========================
+clock     period         uncertainty (setup)    use
+========  =============  =====================  ==========================
+clk_pix   6.430 ns       0.19 ns                pixel pipeline, tracker
           (ECO 6.176,
           grade 5.787)
-clk_reg   40 ns        0.8 ns                 register port
-========  ===========  =====================  ==========================
+clk_reg   40 ns          0.8 ns                 register port
+========  =============  =====================  ==========================
 
 Hold uncertainty is 0.05 ns on both. The clocks are asynchronous to each
 other. In ``shift`` mode both run at 40 ns with ``scan_en`` and
@@ -633,7 +634,7 @@ floorplan and stitched by location after global placement
 =======  =========  ===============  ===========================================
 chains   clock      flip-flops       area
 =======  =========  ===============  ===========================================
-0 - 15   clk_pix    902 to 904 each  16 strips of equal count, west to east
+0 - 15   clk_pix    902 to 905 each  16 strips of equal count, west to east
 16       clk_reg    372              all ``clk_reg`` flip-flops
 =======  =========  ===============  ===========================================
 
@@ -723,3 +724,309 @@ product sum (``px12_q``), which start at the lane's own gradient and
 difference registers. Hold is +0.091 ns at the fast corner with no failing
 endpoint. The grade therefore needs only sizing on the lane products, well
 inside the ECO limits, and no buffered net topology.
+
+Derivative at 6 lanes
+---------------------
+
+``dde6`` is the block at ``LANES`` = 6, for a chip that carries more blocks
+than the image ASIC's four. Each copy covers 1,536 columns, which are six
+256-column sensor taps. The line of 288 ``clk_pix`` cycles, the base clock
+of 6.430 ns (155.5 MHz, a 540 kHz line rate), the latency of 14 cycles, the
+tracker loop, the register map and the behaviour are those of ``dde``, and
+so are the targets, the port budgets, the layers, the edges and the rule
+for the outline (3:2 at 66% starting utilization). The ID register reads
+0xDDE00006. No ECO revision or speed grade of ``dde6`` is planned, so it is
+timed at 6.430 ns only. The top cell and every hand-off view are named
+``dde6``, which lets a chip hold it beside other blocks. Its ports are given in the interface document
+(Mandolino-DDE interface, Derivative at 6 lanes).
+
+The derivative shares the RTL and the scripts of the released revisions
+``dde``, ``dde_eco`` and ``dde_173``, which stay exactly as released.
+Synthesis at 8 lanes writes the released netlist, and the three routed
+databases rebuild with the same DEF and GDS.
+
+Level selection
+~~~~~~~~~~~~~~~
+
+Four text macros select the level. Their defaults are the released values,
+and the ``dde6`` level sets the values below for synthesis, simulation and
+sign-off.
+
+=====================  ============  =====================  ======================================
+text macro             default       ``dde6``               selects
+=====================  ============  =====================  ======================================
+``DDE6``               not defined   defined                name of the top module, ``dde6``
+``DDE_LANES``          8             6                      default of ``LANES``
+``DDE_SCAN_CHAINS``    17            14                     width of ``scan_in`` and ``scan_out``
+``DDE_SRAM_HI``        ``dde_sram``  ``dde_sram_narrow``    wrapper of the ``hi`` macros
+=====================  ============  =====================  ======================================
+
+The module line names the top in full (``module dde6`` under ``DDE6``,
+else ``module dde``), because sign-off's mutant check finds the file of
+the top by that text. Written as a macro, it left the unmutated top in the
+mutant builds. A parameter cannot rename a module, and choosing the ``hi`` wrapper by
+``LANES`` would need a generate block. A generate block adds its own scope
+to every instance inside it, so every 8-lane macro (for example
+``u_ref_l.u_linebuf.u_sram_hi0.u_macro``) would be renamed in the released
+DEF, and the ECO rounds, which find cells by name, would no longer rebuild.
+The equivalence check does not see such a change. With the text macros at
+their defaults the 8-lane levels elaborate exactly as released, and
+``dde6`` elaborates at 6 lanes with no parameter override, which is how
+sign-off's bench runs it, with its own mutants and coverage.
+
+Line buffers at 6 lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A line stays two macros wide, and the instance names are those of ``dde``.
+Lane ``k`` is held in bits ``12(k mod 4) + 11`` to ``12(k mod 4)`` as in
+the base.
+
+=====  ====================================  ======================  =======================
+macro  master                                bits used               wrapper
+=====  ====================================  ======================  =======================
+lo     ``RM_IHPSG13_1P_256x48_c2_bm_bist``   0 to 47, lanes 0 to 3   ``dde_sram``
+hi     ``RM_IHPSG13_1P_256x32_c2_bm_bist``   0 to 23, lanes 4 and 5  ``dde_sram_narrow``
+=====  ====================================  ======================  =======================
+
+Bits 24 to 31 of the ``hi`` macro are written as zero and never read. The
+narrow wrapper keeps the 48-bit ports of ``dde_sram``, so the line buffer
+takes either wrapper. Only bits 0 to 31 of the write data reach the macro,
+and the read data above bit 31 is zero. Everything else is as in
+``dde_sram``: a read-data flip-flop at the macro pin, ``A_DLY`` high, the
+BIST inputs tied off, the bit mask all ones and no access while
+``scan_mode`` is high.
+
+By the kit's LEF views the 256x32 is 416.64 by 118.78 um and the 256x48
+596.48 by 118.78 um, and both have their signal pins along the same long
+edge. The twelve macros take 722,030 um2, which is 128,170 um2 less than
+twelve 256x48.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Trial synthesis at 6 lanes gives the sizes below (Trial synthesis and the
+lane count, Other lane counts). Areas are of standard cells without
+synthesis buffers, and the lanes row counts every lane of both references.
+
+==================  ===========  ===========  ===============  ===============
+unit                cells (6)    cells (8)    area (6, um2)    area (8, um2)
+==================  ===========  ===========  ===============  ===============
+``dde_lane``        63,576       85,808       882,632          1,188,714
+``dde_track``       10,881       12,990       146,082          171,092
+``dde_linebuf``     2,064        2,712        64,872           85,564
+``dde_input``       1,150        1,465        52,042           67,347
+``dde_arbiter``     1,361        1,781        24,958           32,969
+``dde_cdc``         543          543          23,827           23,829
+whole block         80,973       106,752      1,220,691        1,596,090
+==================  ===========  ===========  ===============  ===============
+
+The block has 11,521 flip-flops against 14,815, and its standard cells take
+1,394,438 um2 with every flip-flop at the area of its scan twin.
+
+The synthesis of ``dde6`` itself, with the 256x32 in its ``hi`` rows, has
+81,118 cells, 11,521 flip-flops and 1,221,425 um2 (run record Synthesis of
+the 6-lane derivative). The outline follows the base's rule (Floorplan):
+the standard cells at the start of placement, with scan flip-flops and tie
+cells counted and synthesis buffers removed, plus the macros, over the core
+at 66%, with a 3:2 die and a core of whole sites and rows inside the base's
+margins. On the frozen netlist of ``dde6`` this gives::
+
+    cells     = 93,796 cells, 1,481,009 um2 with scan flip-flops and tie cells
+    macros    = 6 x 70,849.9 + 6 x 49,488.5 = 722,030 um2
+    core area = (1,481,009 + 722,030) / 0.66 = 3.338 mm2
+    core      = 2251.68 x 1481.76 um (4,691 sites by 392 rows, 66.03%)
+    die       = 2292.00 x 1527.12 um = 3,500,159 um2 (3:2 within 0.1%)
+
+The die is 80% of the base's 4,396,467 um2. This outline is fixed at the
+RTL freeze of ``dde6`` (RTL freeze, below).
+
+Floorplan at 6 lanes
+~~~~~~~~~~~~~~~~~~~~
+
+The base's arrangement is kept, with four rows of three macros centred in
+x and the pin edges facing the bands. Rows B and C are shorter, because
+they hold the 256x32.
+
+===  =============  ====================================  =========  ===========
+row  place          macros                                pins face  length (um)
+===  =============  ====================================  =========  ===========
+D    north edge     right reference ``lo``, 256x48        south      1,870.08
+C    centre, upper  right reference ``hi``, 256x32        north      1,330.56
+B    centre, lower  left reference ``hi``, 256x32         south      1,330.56
+A    south edge     left reference ``lo``, 256x48         north      1,870.08
+===  =============  ====================================  =========  ===========
+
+Rows B and C stand back to back 4.36 um apart, as in the base, for the
+macros' NWell spacing. Each band spans the full core width and is
+499 um high. Lanes 0 to 3 lie along the ``lo`` row
+and lanes 4 and 5 along the ``hi`` row, and the tracker and coefficient
+unit sit at the band's centre. Beside each end of rows B and C 460 um stays
+free, against 329 um in the base. The west area holds the test
+input registers and the test-pixel delay, and the east area the arbiter and
+output registers. The input registers and write-data drivers of each
+reference sit at its band's west end, and the register block at the
+north-east end of the right band, below the register pins. After global
+placement the cells take 59.5% of the free area in band A-B and 59.4% in
+band C-D, and global routing finds no overflow (run record First placement
+of the 6-lane derivative).
+
+The strip beside the east end of row D is 191 um wide, against 329 um in
+the base, and the register block fills it. The buffers that placement puts
+on the register port therefore join the register corner's group, so that
+they stay beside their pins. Left free, they were legalized below the
+row's corner, and the port routes overfilled three gcell edges there.
+
+Every pin keeps its edge. The counts follow from the port widths.
+
+=====  =====================================================  ======  =====
+edge   ports                                                  dde6    dde
+=====  =====================================================  ======  =====
+west   ``ref_l_*``, ``ref_r_*`` and ``test_*`` (74 each),     224     296
+       ``clk_pix``, ``rst_pix_n``
+east   ``diff_data``, ``diff_valid``                          85      113
+north  ``scan_*`` (30), ``clk_reg``, ``rst_reg_n`` and        107     113
+       ``reg_*`` (77 together)
+south  none                                                   0       0
+=====  =====================================================  ======  =====
+
+Scan at 6 lanes
+~~~~~~~~~~~~~~~
+
+The chains are stitched by location as in the base (Scan). The chain count
+is a setting of the level, and the scan ports and the scan-port constraints
+follow it, so that no constraint names a chain that the level lacks and no
+scan output is left unconstrained in ``func``.
+
+=======  =========  =======================  ===========================================
+chains   clock      flip-flops               area
+=======  =========  =======================  ===========================================
+0 to 12  clk_pix    about 860 each           13 strips of equal count, west to east
+13       clk_reg    about 372                all ``clk_reg`` flip-flops
+=======  =========  =======================  ===========================================
+
+The register domain does not depend on the lane count, so its chain keeps
+the base's length. The stitched chains hold 857 to 859 flip-flops on
+``clk_pix`` and 372 on ``clk_reg``, within the base's longest chain of 905,
+which the floorplan check holds every level to. The chain ends follow the
+base's rules, except that an end may lie up to 400 um from the north edge
+in place of 350 um. The register corner fills the north 220 um of the
+easternmost strip with ``clk_reg`` flip-flops, so that chain's
+``clk_pix`` flip-flops start 370 um from the edge.
+
+Clock advance of both macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees, the power grid and its feed follow the base (Clock tree,
+power and scan), and the twelve macro clock pins hang on the shallower
+branch with one buffer for each row. Rows A and D hold the 256x48 and rows
+B and C the 256x32. The base derived its window from the 256x48 alone, so
+it is derived again here from the kit's Liberty views of both macros, at
+the slow (1.08 V, 125 C) and the fast corner (1.32 V, -55 C). Each figure
+is the least and the greatest value over the view's tables, rise and fall,
+in ns.
+
+===============  ===============  ===============  ===============  ===============
+figure           256x48 slow      256x32 slow      256x48 fast      256x32 fast
+===============  ===============  ===============  ===============  ===============
+clock to A_DOUT  5.15 to 5.57     5.02 to 5.44     1.89 to 2.05     1.84 to 2.00
+A_DIN setup      -1.13 to -0.39   -0.96 to -0.22   -0.38 to 0.00    -0.32 to 0.06
+A_DIN hold       0.50 to 1.25     0.33 to 1.08     0.10 to 0.49     0.04 to 0.43
+A_ADDR setup     -1.27 to -0.07   -1.27 to -0.07   -0.54 to 0.11    -0.54 to 0.11
+A_ADDR hold      0.17 to 1.38     0.17 to 1.38     -0.01 to 0.64    -0.01 to 0.64
+A_MEN setup      -0.21 to 0.97    -0.21 to 0.97    -0.17 to 0.51    -0.17 to 0.51
+A_MEN hold       -0.16 to 0.91    -0.16 to 0.91    -0.14 to 0.48    -0.14 to 0.48
+A_WEN setup      -0.22 to 0.97    -0.22 to 0.97    -0.17 to 0.50    -0.17 to 0.50
+A_WEN hold       -0.17 to 0.91    -0.17 to 0.91    -0.14 to 0.48    -0.14 to 0.48
+A_REN setup      -0.61 to 0.65    -0.61 to 0.65    -0.30 to 0.38    -0.30 to 0.38
+A_REN hold       -0.12 to 0.94    -0.12 to 0.94    -0.12 to 0.49    -0.12 to 0.49
+===============  ===============  ===============  ===============  ===============
+
+The two views differ only in the data input and the clock-to-output. The
+256x32's data window lies 0.17 ns earlier at the slow corner (setup 0.17 ns
+larger, hold 0.17 ns smaller) and 0.06 ns earlier at the fast one, and its
+clock-to-output is 0.13 ns and about 0.05 ns shorter.
+
+The derivation follows the base's, at ``dde6``'s period of 6.430 ns, with
+the 5% late derate on the clock-to-output, about 0.35 ns of setup of the
+capturing flip-flop, 0.19 ns of setup and 0.05 ns of hold uncertainty. The
+advance is written ``a``.
+
+- Read capture needs ``a`` >= 1.05 t(A_DOUT) + 0.35 + 0.19 - 6.430. The
+  256x48 (5.57 ns, 5.85 ns derated) needs -0.04 ns and the 256x32 (5.71 ns
+  derated) -0.18 ns, so both read paths meet without an advance. At
+  6.176 ns the 256x48 would need 0.21 ns, which is the base's 0.19 ns with
+  the whole table's 5.57 ns in place of 5.55 ns.
+- Paths into the macros keep 6.430 - ``a`` - setup - 0.19 ns. The enables'
+  setup of up to 0.97 ns is the same in both views and leaves 4.37 ns at
+  ``a`` = 0.90 ns. The data setup of at most -0.39 ns (256x48) and
+  -0.22 ns (256x32) leaves 5.73 and 5.56 ns, and the address keeps
+  5.41 ns, so the enables set the limit in both views.
+- Hold at the macro inputs needs hold + 0.05 - ``a`` from the launching
+  register and its wire. At the kit's smallest slews, as in the base, the
+  data hold is 1.08 ns (256x48) and 0.91 ns (256x32) at the slow corner and
+  0.42 and 0.36 ns at the fast one. At the bottom of the window (0.70 ns
+  slow, 0.30 ns fast) this needs 0.43 and 0.26 ns slow and 0.17 and
+  0.11 ns fast. The address hold (0.85 ns slow, 0.34 ns fast) is the same
+  in both views and needs 0.20 and 0.09 ns. Over the whole tables, which
+  reach a 0.60 ns clock edge, the address hold rises to 1.38 ns in both
+  views, and the flow's hold repair covers whatever the routed slews give.
+- Hold at the read capture is not at risk. At the fast corner the 256x32's
+  read data changes no sooner than 1.84 x 0.95 = 1.75 ns after its clock,
+  which leaves 1.00 ns against an advance of 0.60 ns, the flip-flop's hold
+  of at most 0.10 ns and the uncertainty.
+
+Apart from its data setup, which stays well inside the enables' limit, every
+constraint of the 256x32 is the same as the 256x48's or easier. One window
+therefore suits both macros, and the base's is kept: 0.70 to 0.90 ns at the
+slow corner and 0.30 to 0.60 ns at the fast one, with one target for all
+four rows. The clock report holds ``dde6`` to the limits of the base's table
+(Clock trees). The clock stage aims ``dde6``'s lead at 0.80 ns in place of
+the base's 0.76 ns, because its routed lead came out 0.08 ns under the
+stage's estimate (0.643 against 0.721 ns), where the base's came out over
+it. The routed lead is then 0.758 ns slow and 0.356 ns fast. At the bottom of the window the read paths keep 0.74 ns
+(256x48) and 0.88 ns (256x32) of setup margin at 6.430 ns.
+
+Timing budget at 6 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_pix`` runs at 6.430 ns and ``clk_reg`` at 40 ns, with the base's
+uncertainties and 5% OCV. The port budgets leave 6.430 - 2.5 = 3.93 ns from
+the pixel pins to the input registers and 6.430 - 3.1 = 3.33 ns from the
+output registers to the difference pins, before the uncertainty, and
+22 ns on each side of the register port. The pipeline and its 14 cycles do
+not depend on the lane count. At 6 lanes the tracker's sum tree keeps its
+three register levels (three pair sums, two partial sums and the total),
+so the table in Tracker loop timing holds unchanged.
+
+Trial synthesis ran at 6.176 ns, as the base's synthesis does. Its latest
+path at 6 lanes runs from the loop gain's exponent register in ``u_cdc``
+through the tracker's shift and saturation to its offset step (``u_track``,
+``delta_q``). By the synthesis estimate it misses 6.176 ns by 0.52 ns, which
+would be about 0.27 ns at 6.430 ns. The 8-lane block missed by 0.31 ns there
+and met after layout. Placed timing at the slow corner, with scan
+flip-flops, clock gates, OCV and uncertainty and ideal clocks, gives the
+path 1.734 ns of slack at 6.430 ns, so it needs no fix. The worst placed
+path is a lane's gradient product, at +0.109 ns, as in the base. After
+routing the worst setup slack is +0.719 ns at 6.430 ns and the worst hold
+slack +0.088 ns by sign-off (run record First full pass of the 6-lane
+derivative).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of ``dde6`` is frozen at commit 1f72ee2. Its first full sign-off
+called for one change to the RTL text, the top's module line written in
+full, which leaves both netlists as they were. Synthesis of the frozen
+RTL writes ``dde6.v`` with SHA-256 ``4d4dab2ed9e9b294...``, the netlist
+that the outline above was derived from. The outline of ``dde6`` is
+therefore fixed:
+
+=====================  =======================================
+die                    2292.00 x 1527.12 um, 3,500,159 um2
+core                   2251.68 x 1481.76 um, 3,336,449 um2
+starting utilization   66.03%
+=====================  =======================================
+
+The level's settings hold these figures (``frozen_die_width`` and
+``frozen_die_height``), so the floorplan no longer sizes the outline from
+the netlist. The die area joins the limits of ``dde6`` as a goal.

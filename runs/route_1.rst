@@ -1,5 +1,5 @@
 Power grid, scan, clock trees and routing
-========================================
+=========================================
 
 All runs on 8 threads at full size (LANES = 8), from the committed synthesis netlist (106,752 cells). Timing is
 the flow's own (slow corner setup, fast corner hold, 5% derates, extracted routes unless marked), except where

@@ -1,5 +1,5 @@
 Second routed base: centre rows apart, clock lead steered from both sides
-========================================================================
+=========================================================================
 
 Runs of the flow from the frozen netlist to the merged GDS (about 85 s
 each, 8 threads), made after the second full sign-off run found NW.b1

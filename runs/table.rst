@@ -298,3 +298,63 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0 (main rules, three layouts)
      - 1,956,146; 1,956,411 (dde_173)
      - ``release_3.rst``
+   * - dde6-synth-1
+     - a166430
+     - synthesis of the 6-lane derivative ``dde6``: 81,118 cells, 11,521 flip-flops
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,221,425
+     - ``dde6_synthesis_1.rst``
+   * - dde6-place-1
+     - fd3d508 (first placement before its port-buffer setting)
+     - placement of ``dde6`` on its designed floorplan, 66.03% at the start
+     - +0.109 at 6.430, -0.145 at 6.176
+     - 0.0 at 6.430, -4.6 at 6.176
+     - -0.493 (ideal clocks)
+     - 7 tracks on 3 edges, then 0 with the register port's buffers in the register corner
+     - n/a
+     - 1,481,009 (scan flops)
+     - ``dde6_place_1.rst``
+   * - dde6-route-1
+     - fd3d508 with the SRAM lead aimed at 0.76 ns
+     - detailed routing of ``dde6``; clock report FAIL (SRAM lead 0.643 ns slow)
+     - +0.580 at 6.430, +0.326 at 6.176
+     - 0.0
+     - +0.030
+     - 1 Metal5 edge, 1 track
+     - 0
+     - 1,568,819
+     - ``dde6_signoff_1.rst``
+   * - dde6-route-2
+     - fd3d508
+     - detailed routing of ``dde6``, GDS; SRAM lead 0.758 ns slow
+     - +0.719 at 6.430, +0.465 at 6.176
+     - 0.0
+     - +0.077
+     - 0
+     - 0
+     - 1,577,164
+     - ``dde6_signoff_1.rst``
+   * - dde6-signoff-1
+     - b6c6c6b (layout of dde6-route-2)
+     - full sign-off of ``dde6``: FAIL (28 passed; mutants 0% because the check found no top to replace, and no record row yet)
+     - +0.719 (sign-off)
+     - 0.0
+     - +0.088 (sign-off)
+     - as dde6-route-2
+     - 0 (main and extra decks)
+     - 1,577,164
+     - ``dde6_signoff_1.rst``
+   * - bench-2
+     - d1a2859, and a copy with the top's module line in full
+     - sign-off bench group at 6 and 8 lanes: bench and coverage PASS (100%); mutants 0% at both levels, then 96.667% / 90% (dde6) and 96.667% / 95% (dde) with the module line in full
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench_2.rst``

@@ -18,6 +18,8 @@ release bars (release-3: 30, 31 and 31 checks), with the bench of bench-1
 and the layouts of release 1.1. Release 1.1 (commit c14f127) and release
 1.0 (commit 555cbfa) are listed under Releases.**
 The repository holds no release tag: each release is named by its commit.
+The 6-lane derivative `dde6` is routed and its RTL is frozen, but it is not
+signed off yet (Derivative `dde6` at 6 lanes, below).
 
 Release 1.2 changes the bench only. It drives every reset for at least its
 specified minimum, runs at 5 to 8 lanes, and checks DRIFT_COUNT against its
@@ -138,6 +140,38 @@ figure is as in release 1.1.
 The integration notes for the chip are in
 [doc/integration.rst](doc/integration.rst).
 
+## Derivative `dde6` at 6 lanes
+
+`dde6` is the same engine at 6 lanes, for a chip that carries more blocks:
+1,536 columns a copy at the base clock of 155.5 MHz, with the base's
+targets, budgets, edges and outline rule. Its `hi` line macros are the
+256x32, and its top cell and views are named `dde6`. It is built from the
+same RTL and scripts as the released revisions (`make LEVEL=dde6 ...`,
+into `build/dde6`), and the released netlist, DEFs and GDS rebuild
+unchanged (`make check-released`, in CI).
+
+**Stage: routed with GDS at full size on its designed floorplan, RTL frozen
+at commit 1f72ee2 with the outline 2292.00 x 1527.12 um (3,500,159 um2).
+`dde6` is not signed off yet.** Its first full sign-off (dde6-signoff-1,
+commit b6c6c6b) passed 28 checks and failed mutants, because the check
+found no top to replace (fixed in 1f72ee2), and record, which needs a
+first `--record` run (`runs/dde6_signoff_1.rst`).
+
+| target | specification | `dde6` | source |
+|---|---|---|---|
+| pixel clock | 155.5 MHz (6.430 ns), slow corner, OCV | setup +0.719 ns, hold +0.088 ns | dde6-signoff-1 |
+| scan shift | 25 MHz | setup +2.641 ns, hold +0.089 ns; 14 chains (857 to 859 and 372 flip-flops) shifted on the routed netlist | dde6-signoff-1, `make LEVEL=dde6 scan-check` |
+| throughput, latency | 1 pixel per lane per cycle, at most 15 cycles | 1.0, 14 | dde6-signoff-1 |
+| bench | self-checking, mutants, coverage | 12 runs pass at 6 lanes; lines and branches 100%; mutants 96.667% and 90% with the fix (survivors 10, 97, 105) | dde6-signoff-1, bench-2 |
+| cells | 162,000 at most (limit) | 81,118 synthesized (82,637 by sign-off's count), 100,933 placed | dde6-synth-1, dde6-signoff-1 |
+| starting utilization | 66% | 66.03% | dde6-place-1 |
+| band utilization | at most about 66% | 59.5% (A-B), 59.4% (C-D); global-route overflow 0 | dde6-place-1 |
+| outline | 3:2, fixed at RTL freeze | 2292.00 x 1527.12 um die | doc/plan.rst |
+| SRAM clock advance | 0.70 to 0.90 ns slow | 0.758 ns slow, 0.356 ns fast | dde6-signoff-1 |
+| routing | Metal1 to Metal5, no violation | 0 router, 0 antenna, 0 DRC markers (main and extra decks) | dde6-signoff-1 |
+| power | | 201.8 mW on the workload at 6.430 ns, typical corner (no glitch power) | dde6-signoff-1 |
+| static IR drop | 3% per rail | 0.163% VDD, 0.149% VSS | dde6-signoff-1 |
+
 ## Using the repository
 
 You need the tools named in [tools/README.rst](tools/README.rst) and the
@@ -147,7 +181,9 @@ views under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench sign-off (bench, coverage, mutants), the bench runs at the three pixel periods and at 5 to 8 lanes with the reset monitor's self-test, the flow at full size through detailed routing with its checks and their self-tests, the early sign-off, equivalence, the four-state check, the scan shift check, the ECO round with its report, self-test and equivalence, and the speed grade's round with its report and equivalence |
+| `make ci` | the test command, for `dde` and `dde6` side by side (8 and 6 threads): bench sign-off (bench, coverage, mutants), the bench runs at the three pixel periods and at 5 to 8 lanes with the reset monitor's self-test, the flow at full size through detailed routing with its checks and their self-tests, the early sign-off, equivalence, the four-state check, the scan shift check, the ECO round with its report, self-test and equivalence, and the speed grade's round with its report and equivalence; for `dde` also `check-released` with its self-test |
+| `make LEVEL=dde6 <target>` | any target below for the 6-lane derivative `dde6`, in `build/dde6` (the ECO and grade targets belong to `dde`) |
+| `make check-released`, `make check-released-selftest` | the rebuilt 8-lane netlist and the DEFs of the three released revisions against their release checksums (`tests/cases/released/dde.sha256`), and a changed netlist, which must fail |
 | `make synth` | synthesis and the area by module |
 | `make synth-lanes LANES=N` | synthesis at another lane count (5 to 8) into `build/synth_lanes/N`, outside CI |
 | `make bench-runs`, `make bench-runs-selftest` | the bench runs of `tb/bench_runs.txt` (resets at the minimum and at random lengths at 6.430, 6.176 and 5.787 ns, and short runs at 5 to 8 lanes), then runs with resets one cycle short, which must fail |
@@ -156,7 +192,7 @@ views under `$FLOW_HOME`.
 | `make eco`, `make eco-report`, `make eco-equivalence` | the ECO rounds on the routed base, the cells touched against the limits and the frozen set, and the last round's equivalence with the RTL |
 | `make grade-budget`, `make grade`, `make grade-report`, `make grade-equivalence` | the routed base timed at 5.787 ns by path class, the speed grade's rounds on the ECO revision's last round, the cells touched over both revisions' rounds, and the last round's equivalence with the RTL |
 | `make early` | the early sign-off on the placed database |
-| `make signoff` | everything to GDS, the project's checks, the full sign-off of `dde`, the ECO and grade rounds with their reports, self-test and equivalence checks, the hand-off views of the three revisions, then the full sign-off of `dde_eco` and of `dde_173`, one after the other; only SIGNOFF PASS passes. `SIGNOFF_FLAGS=--record` or `--release` is passed to every run, and each run uses 8 cores (`SIGNOFF_JOBS`) |
+| `make signoff` | everything to GDS, the project's checks, the full sign-off of `dde`, the ECO and grade rounds with their reports, self-test and equivalence checks, the hand-off views of the three revisions, then the full sign-off of `dde_eco` and of `dde_173`, and last the checks, views and full sign-off of `dde6`, one after the other; only SIGNOFF PASS passes. `SIGNOFF_FLAGS=--record` or `--release` is passed to every run, and each run uses 8 cores (`SIGNOFF_JOBS`) |
 | `make xcheck-selftest` | no control output unknown after reset (four-state simulation), and the same run without reset fails |
 | `make scan-check-selftest` | every chain traced and shifted on the routed netlist, and two bad netlists fail |
 | `make check-floorplan-selftest`, `make check-route-selftest` | the floorplan and routing checks, each failing on bad cases |
@@ -217,14 +253,15 @@ Known weaknesses, listed plainly:
   make the first mutant a real difference; the 160 ns minimum, which the
   specification now takes from the interface and every bench run drives,
   makes it equivalent.
-- The runs at 6.176 and 5.787 ns and at 5, 6 and 7 lanes are the
+- The runs at 6.176 and 5.787 ns and at 5 and 7 lanes are the
   project's own runs in the simulator (`make bench-runs`). Sign-off's
-  bench, gate-level runs, coverage and mutants run at 8 lanes and
-  6.430 ns, since sign-off takes the first clock's period and at most
-  twelve runs. At 5, 6 and 7 lanes only synthesis has run. Its own
-  timing estimate misses 6.176 ns by 0.008, 0.52 and 0.18 ns there, against
-  0.31 ns at 8 lanes, which closed after layout; no layout was made at the
-  other counts (`runs/trial_synthesis.rst`).
+  bench, gate-level runs, coverage and mutants run at 8 lanes for `dde`
+  and at 6 lanes for `dde6`, both at 6.430 ns, since sign-off takes the
+  first clock's period and at most twelve runs. At 5 and 7 lanes only
+  synthesis has run; its own timing estimate misses 6.176 ns by 0.008 and
+  0.18 ns there (`runs/trial_synthesis.rst`). At 6 lanes the derivative
+  `dde6` is laid out, and the path that the estimate put 0.52 ns over has
+  +1.734 ns at placement (`runs/dde6_place_1.rst`).
 - The RTL comparison proves most next states; 2,387 compare points rest on
   random runs of 20,000 cycles.
 - An earlier trial synthesis at 5 lanes gave 71,007 cells, and the build
