@@ -23,17 +23,17 @@ delay buffers on the macro branch, and the routed lead is 0.758 ns slow
 and 0.356 ns fast. Setup and hold gained from the later capture of the
 read data.
 
-=============================  ============  ============
-figure (flow, routed)          aim 0.76 ns   aim 0.80 ns
-=============================  ============  ============
-SRAM lead, slow / fast (ns)    0.643 / 0.307 0.758 / 0.356
-setup WNS at 6.430 ns          +0.580        +0.719
-setup WNS at 6.176 ns          +0.326        +0.465
-hold WNS, fast corner          +0.030        +0.077
-router violations              0             0
-antenna violations             0             0
-cell area (um2)                1,568,819     1,577,164
-=============================  ============  ============
+=============================  ==============  ==============
+figure (flow, routed)          aim 0.76 ns     aim 0.80 ns
+=============================  ==============  ==============
+SRAM lead, slow / fast (ns)    0.643 / 0.307   0.758 / 0.356
+setup WNS at 6.430 ns          +0.580          +0.719
+setup WNS at 6.176 ns          +0.326          +0.465
+hold WNS, fast corner          +0.030          +0.077
+router violations              0               0
+antenna violations             0               0
+cell area (um2)                1,568,819       1,577,164
+=============================  ==============  ==============
 
 The routed database has 100,933 instances, all 14 chains stitched (857 to
 859 flip-flops on ``clk_pix``, 372 on ``clk_reg``), no unconstrained
