@@ -10,7 +10,7 @@ XCHECK_COMMAND = mkdir -p $(XCHECK_DIR) && \
 	poppy sim $(SIM_CELLS) $(SIM_SRAM) $(SIM_DEFINES) $(RTL_FILES) tests/xcheck/dde_xcheck_tb.sv \
 	--top dde_xcheck_tb --seed 1
 
-BENCH_SIGNOFF_COMMAND = signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants \
+BENCH_SIGNOFF_COMMAND = signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	--out $(BUILD_DIR)/signoff_bench
 
 .PHONY: xcheck xcheck-selftest bench-signoff
