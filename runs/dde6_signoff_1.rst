@@ -110,6 +110,26 @@ Record
 ``runs/signoff.csv`` had no row for ``dde6``. A second full run with
 ``--record`` writes it.
 
+Released revisions
+------------------
+
+The derivative shares every script and RTL file with the three released
+revisions, so they were rebuilt in a build folder of their own from commit
+1f72ee2 (synthesis, the flow to the routed base, both ECO revisions' rounds
+and their GDS) and compared with release 1.2::
+
+    check_released: pass synth/dde.v e5e871323b9f4925
+    check_released: pass flow/7_route.def 46faf755eeb2adc1
+    check_released: pass eco/round_1/dde.def 044478c2cf9a644b
+    check_released: pass eco_173/round_1/dde.def e85a5213fe9bd888
+    check_released: all 4 files equal the release
+
+The three GDS files match release 1.2's by the date-free digest
+(``scripts/gds_digest.py``): ``637297dbdc1ed842`` for ``dde``,
+``0f3a256c143fcbee`` for ``dde_eco`` and ``115500b7b38a7c4b`` for
+``dde_173``. ``make check-released-selftest`` fails on a netlist with one
+changed line, as it must.
+
 Not checked here
 ----------------
 
