@@ -107,8 +107,28 @@ the bench-2 record.
 Record
 ~~~~~~
 
-``runs/signoff.csv`` had no row for ``dde6``. A second full run with
-``--record`` writes it.
+``runs/signoff.csv`` had no row for ``dde6``. The second run writes it.
+
+Sign-off, run 2
+---------------
+
+A second full run (dde6-signoff-2) on commit 1f72ee2, with ``--record``,
+took 47 minutes with 8 jobs, beside the documents that a7e4fb0 committed.
+Every check passed, and the figures are those of run 1::
+
+    PASS  mutants      2 of 2 items passed, 2173 s
+    PASS  drc          3 of 3 items passed, 2826 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dde6: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The mutant survivors are 10, 97 and 105, as in the check at 1f72ee2 above.
+Its record check was not applicable, since the run wrote the figures that
+it would compare. ``signoff/pending`` holds no row for ``dde6``.
+
+This run is not the sign-off of the derivative: that is one
+``make signoff`` from a clean checkout, which also rebuilds ``dde6`` and
+compares its figures with the recorded ones.
 
 Released revisions
 ------------------

@@ -14,6 +14,21 @@ dde,setup_slack_ns,0.594879
 dde,synth_cells,108952
 dde,timed_endpoints,60880
 dde,wire_length_um,5.6722e+06
+dde6,bench_lane_pixels_per_cycle,1
+dde6,bench_latency_cycles,14
+dde6,cell_area_um2,1.57716e+06
+dde6,core_area_um2,3.33645e+06
+dde6,die_area_um2,3.50016e+06
+dde6,excepted_endpoints,850
+dde6,exceptions,16
+dde6,hold_slack_ns,0.088494
+dde6,max_delays_ns,6
+dde6,period_ns,6.43
+dde6,power_mw,201.789
+dde6,setup_slack_ns,0.719298
+dde6,synth_cells,82637
+dde6,timed_endpoints,47452
+dde6,wire_length_um,4.3743e+06
 dde_173,bench_lane_pixels_per_cycle,1
 dde_173,bench_latency_cycles,14
 dde_173,cell_area_um2,1.95641e+06

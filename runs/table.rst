@@ -348,6 +348,16 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0 (main and extra decks)
      - 1,577,164
      - ``dde6_signoff_1.rst``
+   * - dde6-signoff-2
+     - 1f72ee2 (layout of dde6-route-2, RTL frozen)
+     - full sign-off of ``dde6`` with ``--record``: SIGNOFF PASS, 29 checks (record not applicable in a recording run)
+     - +0.719 (sign-off)
+     - 0.0
+     - +0.088 (sign-off)
+     - as dde6-route-2
+     - 0 (main and extra decks)
+     - 1,577,164
+     - ``dde6_signoff_1.rst``
    * - bench-2
      - d1a2859, and a copy with the top's module line in full
      - sign-off bench group at 6 and 8 lanes: bench and coverage PASS (100%); mutants 0% at both levels, then 96.667% / 90% (dde6) and 96.667% / 95% (dde) with the module line in full

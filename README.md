@@ -152,17 +152,20 @@ unchanged (`make check-released`, in CI).
 
 **Stage: routed with GDS at full size on its designed floorplan, RTL frozen
 at commit 1f72ee2 with the outline 2292.00 x 1527.12 um (3,500,159 um2).
-`dde6` is not signed off yet.** Its first full sign-off (dde6-signoff-1,
-commit b6c6c6b) passed 28 checks and failed mutants, because the check
-found no top to replace (fixed in 1f72ee2), and record, which needs a
-first `--record` run (`runs/dde6_signoff_1.rst`).
+`dde6` is not signed off yet:** its sign-off is one `make signoff` from a
+clean checkout, which has not run. Its first full sign-off run
+(dde6-signoff-1, commit b6c6c6b) passed 28 checks and failed mutants,
+because the check found no top to replace (fixed in 1f72ee2), and record,
+which had no row yet. The second run (dde6-signoff-2, commit 1f72ee2, with
+`--record`) gave SIGNOFF PASS with 29 checks (`runs/dde6_signoff_1.rst`).
 
 | target | specification | `dde6` | source |
 |---|---|---|---|
-| pixel clock | 155.5 MHz (6.430 ns), slow corner, OCV | setup +0.719 ns, hold +0.088 ns | dde6-signoff-1 |
+| sign-off | SIGNOFF PASS from a clean checkout | not run yet; SIGNOFF PASS, 29 checks, in the working tree with `--record` | dde6-signoff-2 |
+| pixel clock | 155.5 MHz (6.430 ns), slow corner, OCV | setup +0.719 ns, hold +0.088 ns | dde6-signoff-1, dde6-signoff-2 |
 | scan shift | 25 MHz | setup +2.641 ns, hold +0.089 ns; 14 chains (857 to 859 and 372 flip-flops) shifted on the routed netlist | dde6-signoff-1, `make LEVEL=dde6 scan-check` |
 | throughput, latency | 1 pixel per lane per cycle, at most 15 cycles | 1.0, 14 | dde6-signoff-1 |
-| bench | self-checking, mutants, coverage | 12 runs pass at 6 lanes; lines and branches 100%; mutants 96.667% and 90% with the fix (survivors 10, 97, 105) | dde6-signoff-1, bench-2 |
+| bench | self-checking, mutants, coverage | 12 runs pass at 6 lanes; lines and branches 100%; mutants 96.667% and 90% (survivors 10, 97, 105) | dde6-signoff-2, bench-2 |
 | cells | 162,000 at most (limit) | 81,118 synthesized (82,637 by sign-off's count), 100,933 placed | dde6-synth-1, dde6-signoff-1 |
 | starting utilization | 66% | 66.03% | dde6-place-1 |
 | band utilization | at most about 66% | 59.5% (A-B), 59.4% (C-D); global-route overflow 0 | dde6-place-1 |
@@ -238,7 +241,21 @@ Open:
   traced
   (`runs/eco_173_1.rst`).
 
+- `dde6` is not signed off: no `make signoff` from a clean checkout has
+  run with it (it runs after the three released revisions and takes about
+  an hour more). Its own full run with `--record` gave SIGNOFF PASS
+  (dde6-signoff-2), so its record check has not yet compared figures.
+
 Known weaknesses, listed plainly:
+
+- `dde6` keeps three mutant survivors (96.667% and 90% against the bars of
+  85% and 70%). Survivors 10 and 97 are the 8-lane survivors 9 and 97,
+  whose proofs (`make prove`) ran at the units' 8-lane default only.
+  Survivor 105 holds one `lo` macro's read enable high, which changes that
+  macro's output only in write cycles, whose rows no output uses. Sign-off's
+  own analysis of it ran out of time, and a hash of every port over the
+  twelve bench runs, made outside the repository, showed no difference;
+  no proof covers every input (`runs/bench_2.rst`).
 
 - Two mutant survivors are left in sign-off's mutant check. `make prove`
   (SymbiYosys, outside CI, `formal/README.rst`) proves `since_q` without
