@@ -117,8 +117,8 @@ Not checked
 -----------
 
 - The 8-lane mutant figures with the fix come from a copy made before
-  commit 1f72ee2, whose 8-lane text equals it. CI runs the 8-lane group
-  on every landing.
+  commit 1f72ee2, whose 8-lane text equals it. CI on a clean clone of
+  commit e6b057d then gave the same: 96.667% and 95%, survivors 9 and 97.
 - The proofs of mutants 10 and 97 ran at the units' default of 8 lanes
   only.
 - The port check of mutant 105 covers the twelve runs, not every

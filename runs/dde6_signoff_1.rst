@@ -130,6 +130,20 @@ This run is not the sign-off of the derivative: that is one
 ``make signoff`` from a clean checkout, which also rebuilds ``dde6`` and
 compares its figures with the recorded ones.
 
+CI with both levels
+-------------------
+
+``.ci/run`` with an empty ``HOME`` ran on a clean clone of commit e6b057d
+in 25 min 49 s, with ``dde`` at 8 threads and ``dde6`` at 6 threads side
+by side on the 15 cores. Both levels' bench groups passed (``dde6``
+96.667% and 90%, survivors 10, 97 and 105; ``dde`` 96.667% and 95%,
+survivors 9 and 97, as released), and so did both flows through detailed
+routing with their checks and self-tests, both early sign-offs and
+equivalence checks, the four-state and scan checks, the ECO and grade
+rounds with their reports and equivalence, and ``check-released`` with
+its self-test. Before the derivative, CI took 24 to 32 minutes for
+``dde`` alone.
+
 Released revisions
 ------------------
 

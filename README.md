@@ -148,7 +148,8 @@ targets, budgets, edges and outline rule. Its `hi` line macros are the
 256x32, and its top cell and views are named `dde6`. It is built from the
 same RTL and scripts as the released revisions (`make LEVEL=dde6 ...`,
 into `build/dde6`), and the released netlist, DEFs and GDS rebuild
-unchanged (`make check-released`, in CI).
+unchanged (`make check-released`, in CI). CI runs both levels side by side
+and took 25 min 49 s on a clean clone of commit e6b057d.
 
 **Stage: routed with GDS at full size on its designed floorplan, RTL frozen
 at commit 1f72ee2 with the outline 2292.00 x 1527.12 um (3,500,159 um2).
