@@ -126,9 +126,29 @@ The mutant survivors are 10, 97 and 105, as in the check at 1f72ee2 above.
 Its record check was not applicable, since the run wrote the figures that
 it would compare. ``signoff/pending`` holds no row for ``dde6``.
 
-This run is not the sign-off of the derivative: that is one
-``make signoff`` from a clean checkout, which also rebuilds ``dde6`` and
-compares its figures with the recorded ones.
+Sign-off, run 3, from a clean checkout
+--------------------------------------
+
+``make signoff LEVEL=dde6`` ran on a clean clone of commit 04c22a5 beside
+the locked limits, with an empty build folder (dde6-signoff-3, 58 min). It
+rebuilt ``dde6`` from synthesis to GDS, passed the project's checks (the
+floorplan and routing checks, the four-state run, the scan shift through
+all 14 chains, the 12 bench runs of ``tb/bench_runs_dde6.txt`` and their
+self-test), wrote the hand-off views, and then gave::
+
+    PASS  mutants      2 of 2 items passed, 1631 s
+    PASS  drc          3 of 3 items passed, 3358 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dde6: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals run 2's. The routed DEF of this build, of CI's build
+and of the working tree have one SHA-256 (``764b26df521912e2``), and the
+GDS of this build and of the working tree one date-free digest
+(``ce26919406111a66``).
+
+The run used ``LEVEL=dde6`` alone. The release bars (``--release``) and
+one ``make signoff`` over all four levels have not run with the
+derivative.
 
 CI with both levels
 -------------------

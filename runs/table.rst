@@ -358,6 +358,16 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0 (main and extra decks)
      - 1,577,164
      - ``dde6_signoff_1.rst``
+   * - dde6-signoff-3
+     - 04c22a5 (clean checkout)
+     - ``make signoff LEVEL=dde6``: rebuild to GDS, project checks, views; SIGNOFF PASS, 30 checks, record compared
+     - +0.719 (sign-off)
+     - 0.0
+     - +0.088 (sign-off)
+     - 0
+     - 0 (main and extra decks)
+     - 1,577,164
+     - ``dde6_signoff_1.rst``
    * - bench-2
      - d1a2859, and a copy with the top's module line in full
      - sign-off bench group at 6 and 8 lanes: bench and coverage PASS (100%); mutants 0% at both levels, then 96.667% / 90% (dde6) and 96.667% / 95% (dde) with the module line in full

@@ -18,8 +18,9 @@ release bars (release-3: 30, 31 and 31 checks), with the bench of bench-1
 and the layouts of release 1.1. Release 1.1 (commit c14f127) and release
 1.0 (commit 555cbfa) are listed under Releases.**
 The repository holds no release tag: each release is named by its commit.
-The 6-lane derivative `dde6` is routed and its RTL is frozen, but it is not
-signed off yet (Derivative `dde6` at 6 lanes, below).
+The 6-lane derivative `dde6` is routed, its RTL is frozen and it passes
+sign-off at its own level, but it is not released yet (Derivative `dde6` at
+6 lanes, below).
 
 Release 1.2 changes the bench only. It drives every reset for at least its
 specified minimum, runs at 5 to 8 lanes, and checks DRIFT_COUNT against its
@@ -153,16 +154,19 @@ and took 25 min 49 s on a clean clone of commit e6b057d.
 
 **Stage: routed with GDS at full size on its designed floorplan, RTL frozen
 at commit 1f72ee2 with the outline 2292.00 x 1527.12 um (3,500,159 um2).
-`dde6` is not signed off yet:** its sign-off is one `make signoff` from a
-clean checkout, which has not run. Its first full sign-off run
-(dde6-signoff-1, commit b6c6c6b) passed 28 checks and failed mutants,
-because the check found no top to replace (fixed in 1f72ee2), and record,
-which had no row yet. The second run (dde6-signoff-2, commit 1f72ee2, with
-`--record`) gave SIGNOFF PASS with 29 checks (`runs/dde6_signoff_1.rst`).
+`dde6` is not released and not signed off under the release bars yet:**
+`make signoff LEVEL=dde6` from a clean checkout of commit 04c22a5 gave
+SIGNOFF PASS with 30 checks and passed every project check of the level
+(dde6-signoff-3), but no `--release` run and no `make signoff` over all
+four levels has run with it. Its first full sign-off run (dde6-signoff-1,
+commit b6c6c6b) passed 28 checks and failed mutants, because the check
+found no top to replace (fixed in 1f72ee2), and record, which had no row
+yet. The second run (dde6-signoff-2, commit 1f72ee2) recorded its figures
+(`runs/dde6_signoff_1.rst`).
 
 | target | specification | `dde6` | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS from a clean checkout | not run yet; SIGNOFF PASS, 29 checks, in the working tree with `--record` | dde6-signoff-2 |
+| sign-off | SIGNOFF PASS | PASS, 30 checks, `make signoff LEVEL=dde6` from a clean checkout; release bars not run | dde6-signoff-3 |
 | pixel clock | 155.5 MHz (6.430 ns), slow corner, OCV | setup +0.719 ns, hold +0.088 ns | dde6-signoff-1, dde6-signoff-2 |
 | scan shift | 25 MHz | setup +2.641 ns, hold +0.089 ns; 14 chains (857 to 859 and 372 flip-flops) shifted on the routed netlist | dde6-signoff-1, `make LEVEL=dde6 scan-check` |
 | throughput, latency | 1 pixel per lane per cycle, at most 15 cycles | 1.0, 14 | dde6-signoff-1 |
@@ -242,10 +246,10 @@ Open:
   traced
   (`runs/eco_173_1.rst`).
 
-- `dde6` is not signed off: no `make signoff` from a clean checkout has
-  run with it (it runs after the three released revisions and takes about
-  an hour more). Its own full run with `--record` gave SIGNOFF PASS
-  (dde6-signoff-2), so its record check has not yet compared figures.
+- `dde6` has passed sign-off at its own level from a clean checkout
+  (dde6-signoff-3), but not under the release bars (`--release`), and no
+  `make signoff` over all four levels has run (it would add about an hour
+  to the release run's 1 h 53 min).
 
 Known weaknesses, listed plainly:
 
