@@ -211,4 +211,5 @@ You build the derivative with ``make LEVEL=dde6 <target>``, for example
 ``make LEVEL=dde6 route``. Every build of the level goes to
 ``build/dde6/``, its hand-off views included, which are the same set of
 files as each revision's folder with the name ``dde6``. Without ``LEVEL``
-the targets build ``dde``. Note that ``dde6`` is not signed off yet.
+the targets build ``dde``. Note that ``dde6`` is not released yet: it passes
+sign-off at its own level, but not yet under the release bars.
