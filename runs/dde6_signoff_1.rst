@@ -161,8 +161,9 @@ survivors 9 and 97, as released), and so did both flows through detailed
 routing with their checks and self-tests, both early sign-offs and
 equivalence checks, the four-state and scan checks, the ECO and grade
 rounds with their reports and equivalence, and ``check-released`` with
-its self-test. Before the derivative, CI took 24 to 32 minutes for
-``dde`` alone.
+its self-test. The same CI on a clean clone of commit 459571a passed in
+30 min 57 s. Before the derivative, CI took 24 to 32 minutes for ``dde``
+alone.
 
 Released revisions
 ------------------

@@ -150,7 +150,8 @@ targets, budgets, edges and outline rule. Its `hi` line macros are the
 same RTL and scripts as the released revisions (`make LEVEL=dde6 ...`,
 into `build/dde6`), and the released netlist, DEFs and GDS rebuild
 unchanged (`make check-released`, in CI). CI runs both levels side by side
-and took 25 min 49 s on a clean clone of commit e6b057d.
+and took 25 min 49 s and 30 min 57 s on clean clones of commits e6b057d
+and 459571a.
 
 **Stage: routed with GDS at full size on its designed floorplan, RTL frozen
 at commit 1f72ee2 with the outline 2292.00 x 1527.12 um (3,500,159 um2).
