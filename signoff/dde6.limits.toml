@@ -81,3 +81,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+# outline fixed at RTL freeze: 2292.00 x 1527.12 um from 66% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3500200
