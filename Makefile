@@ -42,7 +42,8 @@ GDS_COMMAND = $(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM_DIR)/sg13g2.l
 RTL_FILES = $(shell test -f $(RTL_LIST) && sed -e 's,//.*,,' -e 's,\#.*,,' $(RTL_LIST) | \
 	while read -r name; do test -z "$$name" || { test -e "$$name" && echo "$$name" || echo "$(dir $(RTL_LIST))$$name"; }; done)
 
-.PHONY: ci-dde ci-dde6 check-released check-released-selftest signoff-dde signoff-dde6
+.PHONY: ci-dde ci-dde6 check-released check-released-selftest signoff-dde signoff-dde6 check-views-base check-views-eco \
+	check-views-dde_173 check-views-dde6
 .PHONY: all synth floorplan pdn scan place place-report cts global-route route extract route-report image image-routed \
 	gds views flow-ci ci check-floorplan check-floorplan-selftest check-route check-route-selftest check-clock-selftest early equivalence \
 	signoff clean FORCE
@@ -155,11 +156,11 @@ $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/route.stamp FORCE
 views_all = $(call views_command,all,,$(1),$(2),$(3),$(4)) && $(call views_command,sdc_shift,,$(1),$(2),$(3),$(4)) \
 	$(foreach corner,slow typ fast,&& $(call views_command,lib,$(corner),$(1),$(2),$(3),$(4))) && cp $(5) $(3)/$(TOP).gds
 
-$(HANDOFF_DIR)/base.stamp: $(FLOW_DIR)/extract.stamp $(FLOW_DIR)/gds.stamp FORCE
-	@$(STAMP) $@ $(HANDOFF_DIR)/base.log $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/parasitics/slow.spef $(FLOW_DIR)/$(TOP).gds \
+$(HANDOFF_DIR)/$(BASE_VIEW).stamp: $(FLOW_DIR)/extract.stamp $(FLOW_DIR)/gds.stamp FORCE
+	@$(STAMP) $@ $(HANDOFF_DIR)/$(BASE_VIEW).log $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/parasitics/slow.spef $(FLOW_DIR)/$(TOP).gds \
 		flow/views.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
-		-- '$(call views_all,$(FLOW_DIR)/7_route.odb,$(FLOW_DIR)/parasitics,$(HANDOFF_DIR)/base,6.430,$(FLOW_DIR)/$(TOP).gds)'
-	@ls -l $(HANDOFF_DIR)/base
+		-- '$(call views_all,$(FLOW_DIR)/7_route.odb,$(FLOW_DIR)/parasitics,$(HANDOFF_DIR)/$(BASE_VIEW),6.430,$(FLOW_DIR)/$(TOP).gds)'
+	@ls -l $(HANDOFF_DIR)/$(BASE_VIEW)
 
 $(HANDOFF_DIR)/eco.stamp: $(ECO_LAST).stamp $(ECO_LAST)_gds.stamp FORCE
 	@$(STAMP) $@ $(HANDOFF_DIR)/eco.log $(ECO_LAST)/$(TOP).odb $(ECO_LAST)/parasitics/slow.spef $(ECO_LAST)/$(TOP).gds \
@@ -172,6 +173,48 @@ $(HANDOFF_DIR)/dde_173.stamp: $(GRADE_LAST).stamp $(GRADE_LAST)_gds.stamp FORCE
 		flow/views.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
 		-- '$(call views_all,$(GRADE_LAST)/$(TOP).odb,$(GRADE_LAST)/parasitics,$(HANDOFF_DIR)/dde_173,$(GRADE_PERIOD),$(GRADE_LAST)/$(TOP).gds)'
 	@ls -l $(HANDOFF_DIR)/dde_173
+
+# Each revision's abstract against its routed DEF, and its timing views against the sign-off run's port slacks.
+# $(1): view, $(2): routed DEF, $(3): sign-off configuration
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_STA = $(SIGNOFF_OUT)/$(1)/timing/func/$(2)/sta.tsv
+views_check = python3 scripts/check_views.py --top $(TOP) --def $(2) --lef $(HANDOFF_DIR)/$(1)/$(TOP).lef \
+	--slow-lib $(HANDOFF_DIR)/$(1)/$(TOP)_slow.lib --slow-sta $(or $(VIEWS_SLOW_STA),$(call SIGNOFF_STA,$(3),slow_1p08V_125C)) \
+	--fast-lib $(HANDOFF_DIR)/$(1)/$(TOP)_fast.lib --fast-sta $(call SIGNOFF_STA,$(3),fast_1p32V_m40C)
+
+check-views-base:
+	$(call views_check,base,$(FLOW_DIR)/7_route.def,$(TOP))
+
+check-views-eco:
+	$(call views_check,eco,$(ECO_LAST)/$(TOP).def,$(TOP)_eco)
+
+check-views-dde_173:
+	$(call views_check,dde_173,$(GRADE_LAST)/$(TOP).def,$(TOP)_173)
+
+check-views-dde6:
+	$(call views_check,dde6,$(FLOW_DIR)/7_route.def,$(TOP))
+
+# A moved pin and a slow-corner period that the view cannot meet must fail
+check-views-selftest-%: check-views-%
+	@rm -rf $(BUILD_DIR)/selftest/views && mkdir -p $(BUILD_DIR)/selftest/views/$*
+	cp $(HANDOFF_DIR)/$*/$(TOP)_slow.lib $(HANDOFF_DIR)/$*/$(TOP)_fast.lib $(BUILD_DIR)/selftest/views/$*/
+	sed -e '0,/^ *LAYER Metal3 ;/s//      LAYER Metal4 ;/' $(HANDOFF_DIR)/$*/$(TOP).lef >$(BUILD_DIR)/selftest/views/$*/$(TOP).lef
+	@if $(MAKE) --no-print-directory check-views-$* HANDOFF_DIR=$(BUILD_DIR)/selftest/views \
+		>$(BUILD_DIR)/selftest/views/moved_pin.log 2>&1; then \
+		echo "check-views-selftest: a pin on another layer passed" >&2; exit 1; fi
+	@grep -q 'check_views: FAIL pin' $(BUILD_DIR)/selftest/views/moved_pin.log
+	sed -E 's/^(clock\tclk_pix\t)[0-9.]+/\11.000000/' $(call SIGNOFF_STA,$(SIGNOFF_NAME_$*),slow_1p08V_125C) \
+		>$(BUILD_DIR)/selftest/views/short_period.tsv
+	@if $(MAKE) --no-print-directory check-views-$* VIEWS_SLOW_STA=$(BUILD_DIR)/selftest/views/short_period.tsv \
+		>$(BUILD_DIR)/selftest/views/short_period.log 2>&1; then \
+		echo "check-views-selftest: a period of 1 ns passed" >&2; exit 1; fi
+	@grep -q 'check_views: FAIL setup .* misses the port budget' $(BUILD_DIR)/selftest/views/short_period.log
+	@echo "check-views-selftest: the moved pin and the short period failed, the $* views passed"
+
+SIGNOFF_NAME_base = $(TOP)
+SIGNOFF_NAME_eco = $(TOP)_eco
+SIGNOFF_NAME_dde_173 = $(TOP)_173
+SIGNOFF_NAME_dde6 = $(TOP)
 
 # The released 8-lane netlist and layouts, rebuilt from this checkout, against their released checksums
 RELEASED_SUMS := tests/cases/released/dde.sha256
@@ -263,6 +306,7 @@ signoff: signoff-$(LEVEL)
 signoff-dde6: $(FLOW_DIR)/route_report.stamp $(FLOW_DIR)/gds.stamp
 	$(MAKE) LEVEL=dde6 check-floorplan check-route xcheck scan-check bench-runs-selftest views
 	@$(call signoff_run,$(TOP))
+	$(MAKE) LEVEL=dde6 check-views-selftest-dde6
 
 signoff-dde: $(FLOW_DIR)/route_report.stamp $(FLOW_DIR)/gds.stamp
 	$(MAKE) check-floorplan check-route xcheck scan-check bench-runs-selftest
@@ -271,6 +315,7 @@ signoff-dde: $(FLOW_DIR)/route_report.stamp $(FLOW_DIR)/gds.stamp
 		grade-equivalence grade-gds views
 	@$(call signoff_run,$(TOP)_eco)
 	@$(call signoff_run,$(TOP)_173)
+	$(MAKE) check-views-selftest-base check-views-eco check-views-dde_173
 	$(MAKE) LEVEL=dde6 signoff-dde6
 
 early: $(FLOW_DIR)/place.stamp

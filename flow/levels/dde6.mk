@@ -12,4 +12,6 @@ ROUTED_IMAGE ?= doc/img/dde6_routed.png
 BENCH_RUNS_LIST := tb/bench_runs_dde6.txt
 BENCH_RUNS_BAD_LIST := tb/bench_runs_dde6_bad.txt
 THREADS := 6
-VIEWS := base
+HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
+BASE_VIEW := dde6
+VIEWS := dde6
