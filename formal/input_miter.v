@@ -17,7 +17,7 @@ module input_miter #(
     input                 test_sol
 );
 
-    // LANES must stay at the unit's default, which the copies use
+    // The copies take the unit's default LANES, so the script sets both
     localparam OUTPUT_BITS = 36 * LANES + 32;
     localparam STATE_BITS  = 156 * LANES + 101;
 
