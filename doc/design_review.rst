@@ -213,3 +213,48 @@ requirement was eased. The last column names the bench run
        the two levels' flows run side by side in CI at pinned thread
        counts.
      - CI's time on a clean clone with ``dde6`` in it is recorded.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check leaves mutants that the testbench does not kill.
+Each is proved equivalent at the block's outputs by ``make prove``
+(``formal/README.rst``), with tasks that must fail on a bad input. None is
+covered by a test, and the design was not changed for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - mutant
+     - proof (run formal-6)
+     - what it covers
+     - what it assumes
+   * - ``dde`` 9, ``dde6`` 10: the weight clock gate's ``scan_en``
+       stuck at 1
+     - ``mutant_9_lane`` (the lane has no lane count), ``weight_drive``
+       and ``slot_order`` at 8 and 6 lanes
+     - the lane's sums in every cycle and its difference in every cycle
+       that the arbiter can take, from 11 cycles after the first weight
+       load
+     - ``scan_en`` and ``scan_mode`` low, the pixel reset at power-up; the
+       weights change only with a load or the reset, and the first valid
+       column comes at least 11 cycles after the first load, each proved
+       on its own unit; the three parts are joined by a written argument
+   * - ``dde`` 97, ``dde6`` 97: the input unit's line timer without its
+       reset
+     - ``mutant_97_input`` at 8 and 6 lanes
+     - every output of the input unit in every cycle
+     - ``scan_en`` and ``scan_mode`` low, the pixel reset at power-up, and
+       every pixel reset at least 24 cycles long (160 ns at the slowest
+       clock); 17 cycles give a real difference
+   * - ``dde6`` 105: one ``lo`` macro reading in its write cycles
+     - ``mutant_105_linebuf``, ``beat_window``, ``mutant_105_lane`` and
+       ``arbiter_select`` at 6 lanes
+     - ``diff_data`` and ``diff_valid`` in every cycle; the register port
+       and ``scan_out`` by the written argument
+     - ``scan_en`` and ``scan_mode`` low, the pixel reset at power-up
+       (not needed by the line buffer part); a macro gives the stored word
+       in a pure read cycle and any value in every other cycle, so the
+       proof rests neither on write-through nor on hold; the four parts
+       are joined by a written argument

@@ -181,35 +181,93 @@ Derivative at 6 lanes
 ``dde6`` is the block at 6 lanes, for a chip that carries more blocks than
 the image ASIC's four. Each copy covers 1,536 columns of the sensor line
 (six 256-column taps) at the base revision's ``clk_pix`` of 6.430 ns, which
-serves line rates up to 540 kHz. It has no ECO revision or speed grade. Its
-top cell and every view are named ``dde6`` (``dde6.gds``, ``dde6.lef``,
-``dde6_slow.lib`` and so on), so it can stand on one chip beside ``dde``
-or other blocks without a name clash.
+serves line rates up to 540 kHz. A 2,048-column line therefore needs four
+copies of ``dde`` or, with a line split into 1,536-column parts, one
+``dde6`` for each part. It has no ECO revision or speed grade. Its top cell
+and every view are named ``dde6``, so it can stand on one chip beside
+``dde`` or other blocks without a name clash.
 
-The pixel inputs are on the west edge, the difference bus on the east edge,
-and the register port and scan on the north edge, as in ``dde``, and no pin
-is on the south edge. The outline is stated in the specification
-(Mandolino-DDE specification, Derivative at 6 lanes), and the pin positions
-are those of ``dde6.lef``. The clocks, resets, port budgets, power pins and
-fill are as for ``dde``. These items differ:
+The outline is 2,292.00 by 1,527.12 um (3,500,159 um2), as stated in the
+specification (Mandolino-DDE specification, Derivative at 6 lanes). The
+clocks, resets, port budgets, scan modes and fill are as for ``dde``. These
+items differ:
 
 ==================  ==========================  ==============================
 item                ``dde``                     ``dde6``
 ==================  ==========================  ==============================
 columns             2,048                       1,536
+outline             2,567.52 x 1,712.34 um      2,292.00 x 1,527.12 um
 pixel data ports    96 bits each                72 bits each
 ``diff_data``       112 bits                    84 bits
 pins by edge        west 296, east 113,         west 224, east 85,
                     north 113                   north 107
 scan chains         17 (16 on ``clk_pix``,      14 (13 on ``clk_pix``,
                     chain 16 on ``clk_reg``)    chain 13 on ``clk_reg``)
+insertion delay     2.27 / 0.98 ns              2.15 / 0.84 ns
+(slow, ``clk_pix``
+/ ``clk_reg``)
 ID register         0xDDE00008                  0xDDE00006
 ``hi`` line macros  256x48                      256x32
 ==================  ==========================  ==============================
 
-You build the derivative with ``make LEVEL=dde6 <target>``, for example
-``make LEVEL=dde6 route``. Every build of the level goes to
-``build/dde6/``, its hand-off views included, which are the same set of
-files as each revision's folder with the name ``dde6``. Without ``LEVEL``
-the targets build ``dde``. Note that ``dde6`` is not released yet: it passes
-sign-off at its own level, but not yet under the release bars.
+Pins of dde6
+~~~~~~~~~~~~
+
+The signal pins are on Metal3 (west and east edges) and Metal2 (north
+edge), and no pin is on the south edge. The positions below are pin centres
+from the routed layout, and ``dde6.lef`` holds the same shapes.
+
+===================================  ======  ==================================
+interface                            edge    stretch (um from the south or west)
+===================================  ======  ==================================
+``ref_l_*`` (74 pins)                west    168.8 to 617.4
+``test_*`` (74 pins)                 west    652.7 to 748.4
+``clk_pix``, ``rst_pix_n``           west    759.4 to 767.8
+``ref_r_*`` (74 pins)                west    909.7 to 1,358.3
+``diff_data``, ``diff_valid``        east    648.9 to 878.2
+``scan_*`` (30 pins)                 north   38.4 to 182.4
+``clk_reg``, ``rst_reg_n``,          north   2,109.1 to 2,253.1
+``reg_*`` (77 pins)
+===================================  ======  ==================================
+
+The alignment block abuts the west edge, as for ``dde``. Its three pixel
+streams of 72 data bits must face the stretches above, which span 1,190 um
+of the 1,527 um edge, and its ``clk_pix`` and ``rst_pix_n`` outputs enter
+between the ``test_*`` and ``ref_r_*`` pins.
+
+Power of dde6
+~~~~~~~~~~~~~
+
+The supply pins are TopMetal1 straps over the full height, as in ``dde``:
+30 ``VDD`` straps from x = 71.56 um and 30 ``VSS`` straps from
+x = 33.76 um, each net at a pitch of 75.6 um. Connect them from the chip's
+TopMetal2 grid as for ``dde``. The drop was signed off with the same chip
+grid (pairs of horizontal TopMetal2 straps at 151.2 um, ``VDD`` from
+37.8 um above the south edge), which gives 300 feed points for each net.
+The block's own static drop is 0.163% on ``VDD`` and 0.149% on ``VSS`` at
+201.8 mW, which is 5.4% and 5.0% of the 3% limit, so about 2.8% of the
+supply is left to the chip's grid and bumps.
+
+Views of dde6
+~~~~~~~~~~~~~
+
+``make LEVEL=dde6 views`` writes ``build/handoff/dde6`` with the same set of
+files as each revision of ``dde``, named ``dde6`` (``dde6.gds``,
+``dde6.lef``, ``dde6_slow.lib`` and so on). They are written from the
+routed database of the level with its extracted parasitics, each timing
+view in a session with its corner alone, and their figures come from run
+release-4 (``runs/release_4.rst``). The build of a level goes to
+``build/dde6/`` otherwise, and without ``LEVEL`` the targets build ``dde``.
+
+``make signoff`` checks every revision's views after its sign-off run
+(``scripts/check_views.py``). The LEF must hold every pin of the routed DEF
+on the same layer and rectangle, and the outline of the die. Each port's
+slack is then predicted from the slow view for setup and from the fast view
+for hold, with the sign-off run's budgets, load and reference latency, and
+must meet the budget and agree with the sign-off slack. The allowed gap is
+the derated spread of the reference latency (10% of it) plus 0.15 ns for
+the ideal port driver, which sign-off adds and the views leave to your
+drivers. Note that the views read up to 0.07 ns more hold slack at the
+inputs than sign-off does, because your timer takes the reference latency
+as one figure. Keep that margin when you balance the clock to the alignment
+block.

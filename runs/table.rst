@@ -378,3 +378,13 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - n/a
      - n/a
      - ``bench_2.rst``
+   * - formal-6
+     - f5d2d6f (formal files only)
+     - ``make prove``: 8 checks, 31 tasks as expected; survivors 10 and 97 again at 6 lanes, survivor 105 proved in four parts at 6 lanes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``formal_6.rst``
