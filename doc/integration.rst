@@ -26,6 +26,9 @@ ECO         6.176 ns (161.9 MHz)         up to 562 kHz     ``build/handoff/eco``
 dde_173     5.787 ns (172.8 MHz)         up to 600 kHz     ``build/handoff/dde_173``
 ==========  ===========================  ================  ==============================
 
+The 6-lane derivative ``dde6`` ships beside them as a block of its own
+(Derivative at 6 lanes, below).
+
 A faster revision also serves every slower sensor. Its power at the lower
 clock is lower than the figure that it is signed off with, since that is
 taken on the workload at its own period.

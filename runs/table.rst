@@ -388,3 +388,13 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - n/a
      - n/a
      - ``formal_6.rst``
+   * - release-4
+     - b679b06 (clean checkout; ``dde6`` added, 8-lane layouts of release 1.2)
+     - ``make signoff SIGNOFF_FLAGS=--release``: dde PASS (30 checks), dde_eco PASS (31), dde_173 PASS (31), dde6 PASS (30, outline goal met); netlists, DEFs and GDS equal to release 1.2's and dde6-signoff-3's; views of all four checked
+     - +0.595 at 6.430; +0.341 at 6.176; +0.042 at 5.787; +0.719 (dde6)
+     - 0.0
+     - +0.091; +0.088 (dde6)
+     - as route-12; 0 (dde6)
+     - 0 (main rules, four layouts; main and extra rules on dde6 after the run)
+     - 1,956,146; 1,956,411 (dde_173); 1,577,164 (dde6)
+     - ``release_4.rst``

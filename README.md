@@ -10,17 +10,22 @@ block is one flat level with twelve 256x48 SRAM macros, signed off at
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: release 1.2 (commit 833a920) holds all three revisions: the base `dde`
+**Status: release 1.3 is the commit that records run release-4 (named
+under Releases). It holds the three revisions of the block, the base `dde`
 (155.5 MHz), the ECO revision `dde_eco` (161.9 MHz) and the speed grade
-`dde_173` (172.8 MHz). One `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of commit b75bf5d gave SIGNOFF PASS for all three under the
-release bars (release-3: 30, 31 and 31 checks), with the bench of bench-1
-and the layouts of release 1.1. Release 1.1 (commit c14f127) and release
-1.0 (commit 555cbfa) are listed under Releases.**
+`dde_173` (172.8 MHz), and the 6-lane derivative `dde6` (155.5 MHz). One
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+b679b06 gave SIGNOFF PASS for all four under the release bars (release-4:
+30, 31, 31 and 30 checks), with the 8-lane layouts of release 1.2
+unchanged. Releases 1.2 (commit 833a920), 1.1 (commit c14f127) and 1.0
+(commit 555cbfa) are listed under Releases.**
 The repository holds no release tag: each release is named by its commit.
-The 6-lane derivative `dde6` is routed, its RTL is frozen and it passes
-sign-off at its own level, but it is not released yet (Derivative `dde6` at
-6 lanes, below).
+
+Release 1.3 adds `dde6` (Derivative `dde6` at 6 lanes, below), the check
+of every revision's hand-off views against its layout and sign-off run,
+and the proofs of `dde6`'s mutant survivors. The RTL, constraints, flow and
+layouts of the 8-lane revisions are those of release 1.2, and the rebuilt
+netlist, DEFs and GDS are equal to release 1.2's (`runs/release_4.rst`).
 
 Release 1.2 changes the bench only. It drives every reset for at least its
 specified minimum, runs at 5 to 8 lanes, and checks DRIFT_COUNT against its
@@ -66,7 +71,7 @@ bars.
 | pixel clock | 155.5 MHz (6.430 ns) base, 161.9 MHz (6.176 ns) ECO, 172.8 MHz (5.787 ns) grade; slow corner, OCV | setup +0.595 ns, hold +0.091 ns | setup +0.341 ns, hold +0.091 ns | setup +0.042 ns, hold +0.091 ns | runs/signoff_5.rst, runs/signoff_6.rst |
 | register clock | 25 MHz, asynchronous | met in both modes | met in both modes | met in both modes | runs/signoff_5.rst, runs/signoff_6.rst |
 | scan shift | 25 MHz | setup +2.114 ns, hold +0.091 ns; 17 chains shifted on the routed netlist | the same | the same timing; chains as in the base (frozen) | runs/signoff_5.rst, `make scan-check` |
-| sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5, signoff-7); PASS under the release bars, 30 checks (release-1, release-2, release-3) | PASS, 30 checks (signoff-7); PASS under the release bars, 31 checks (release-1, release-2, release-3) | PASS, 30 checks (signoff-6, signoff-7); PASS under the release bars, 31 checks (release-2, release-3) | runs/release_3.rst, runs/signoff_7.rst, runs/release_2.rst, runs/release_1.rst, runs/signoff_6.rst |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5, signoff-7); PASS under the release bars, 30 checks (release-1 to release-4) | PASS, 30 checks (signoff-7); PASS under the release bars, 31 checks (release-1 to release-4) | PASS, 30 checks (signoff-6, signoff-7); PASS under the release bars, 31 checks (release-2 to release-4) | runs/release_4.rst, runs/release_3.rst, runs/signoff_7.rst, runs/release_2.rst, runs/release_1.rst, runs/signoff_6.rst |
 | throughput | 1 pixel per lane per cycle | 1.0 | 1.0 | 1.0 | runs/signoff_5.rst, runs/signoff_6.rst |
 | latency | at most 15 cycles | 14 | 14 | 14 | runs/signoff_5.rst, runs/signoff_6.rst |
 | bench | self-checking, mutants, coverage | 12 runs pass; mutants 96.7% and 95% of control; lines and branches 100%; every reset at its specified minimum or longer (bench-1) | the same | the same bench and RTL | runs/signoff_5.rst, runs/signoff_6.rst, runs/bench_1.rst |
@@ -132,11 +137,24 @@ lanes, both revisions' ECO reports, the self-tests and both equivalence
 checks passing (run release-3, `runs/release_3.rst`, 1 h 53 min). Every
 figure is as in release 1.1.
 
+Release 1.3, with `dde6`, is the commit that records run release-4 and
+adds only records, documents and the proofs of `make prove` (run formal-6)
+to commit b679b06. There, one `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout beside the locked limits rebuilt both levels and gave
+SIGNOFF PASS under the release bars for `dde` (30 checks), `dde_eco` (31),
+`dde_173` (31) and `dde6` (30, its outline goal met), with every project
+check of `make signoff`, both revisions' ECO reports, the self-tests, both
+rounds' equivalence checks and the views of all four, each checked against
+its layout and sign-off run, passing (run release-4, `runs/release_4.rst`,
+2 h 45 min). The 8-lane netlist, DEFs and GDS equal release 1.2's, and
+`dde6`'s netlist, DEF and GDS equal those of dde6-signoff-3.
+
 | revision | `clk_pix` | line rate | sign-off | setup / hold | power | views |
 |---|---|---|---|---|---|---|
-| base `dde` | 6.430 ns (155.5 MHz) | up to 540 kHz | PASS, release-3, release-2, signoff-7, release-1 | +0.595 / +0.091 ns | 253.0 mW | `build/handoff/base` |
-| ECO `dde_eco` | 6.176 ns (161.9 MHz) | up to 562 kHz | PASS, release-3, release-2, signoff-7, release-1 | +0.341 / +0.091 ns | 263.3 mW | `build/handoff/eco` |
-| grade `dde_173` | 5.787 ns (172.8 MHz) | up to 600 kHz | PASS, release-3, release-2, signoff-7, signoff-6 | +0.042 / +0.091 ns | 280.8 mW | `build/handoff/dde_173` |
+| base `dde` | 6.430 ns (155.5 MHz) | up to 540 kHz | PASS, release-4, release-3, release-2, signoff-7, release-1 | +0.595 / +0.091 ns | 253.0 mW | `build/handoff/base` |
+| ECO `dde_eco` | 6.176 ns (161.9 MHz) | up to 562 kHz | PASS, release-4, release-3, release-2, signoff-7, release-1 | +0.341 / +0.091 ns | 263.3 mW | `build/handoff/eco` |
+| grade `dde_173` | 5.787 ns (172.8 MHz) | up to 600 kHz | PASS, release-4, release-3, release-2, signoff-7, signoff-6 | +0.042 / +0.091 ns | 280.8 mW | `build/handoff/dde_173` |
+| derivative `dde6` (1,536 columns) | 6.430 ns (155.5 MHz) | up to 540 kHz | PASS, release-4, dde6-signoff-3, dde6-signoff-2 | +0.719 / +0.088 ns | 201.8 mW | `build/handoff/dde6` (`make LEVEL=dde6 views`) |
 
 The integration notes for the chip are in
 [doc/integration.rst](doc/integration.rst).
@@ -150,16 +168,16 @@ targets, budgets, edges and outline rule. Its `hi` line macros are the
 same RTL and scripts as the released revisions (`make LEVEL=dde6 ...`,
 into `build/dde6`), and the released netlist, DEFs and GDS rebuild
 unchanged (`make check-released`, in CI). CI runs both levels side by side
-and took 25 min 49 s and 30 min 57 s on clean clones of commits e6b057d
-and 459571a.
+and took 25 min 49 s, 30 min 57 s and 30 min 58 s on clean clones of
+commits e6b057d, 459571a and cd3402c, each with an empty HOME (the last
+while a DRC run used 8 of the machine's cores).
 
-**Stage: routed with GDS at full size on its designed floorplan, RTL frozen
-at commit 1f72ee2 with the outline 2292.00 x 1527.12 um (3,500,159 um2).
-`dde6` is not released and not signed off under the release bars yet:**
-`make signoff LEVEL=dde6` from a clean checkout of commit 04c22a5 gave
-SIGNOFF PASS with 30 checks and passed every project check of the level
-(dde6-signoff-3), but no `--release` run and no `make signoff` over all
-four levels has run with it. Its first full sign-off run (dde6-signoff-1,
+**Stage: released in release 1.3. RTL frozen at commit 1f72ee2, outline
+2292.00 x 1527.12 um (3,500,159 um2), held by the locked goal on die
+area.** `make signoff SIGNOFF_FLAGS=--release` over all four
+configurations gave SIGNOFF PASS for `dde6` with 30 checks (release-4),
+and `make signoff LEVEL=dde6` from a clean checkout of commit 04c22a5 gave
+SIGNOFF PASS with 30 checks before it (dde6-signoff-3). Its first full sign-off run (dde6-signoff-1,
 commit b6c6c6b) passed 28 checks and failed mutants, because the check
 found no top to replace (fixed in 1f72ee2), and record, which had no row
 yet. The second run (dde6-signoff-2, commit 1f72ee2) recorded its figures
@@ -167,15 +185,16 @@ yet. The second run (dde6-signoff-2, commit 1f72ee2) recorded its figures
 
 | target | specification | `dde6` | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 checks, `make signoff LEVEL=dde6` from a clean checkout; release bars not run | dde6-signoff-3 |
+| sign-off | SIGNOFF PASS | PASS under the release bars, 30 checks, outline goal met (release-4); PASS, 30 checks, `make signoff LEVEL=dde6` from a clean checkout (dde6-signoff-3) | release-4, dde6-signoff-3 |
 | pixel clock | 155.5 MHz (6.430 ns), slow corner, OCV | setup +0.719 ns, hold +0.088 ns | dde6-signoff-1, dde6-signoff-2 |
 | scan shift | 25 MHz | setup +2.641 ns, hold +0.089 ns; 14 chains (857 to 859 and 372 flip-flops) shifted on the routed netlist | dde6-signoff-1, `make LEVEL=dde6 scan-check` |
 | throughput, latency | 1 pixel per lane per cycle, at most 15 cycles | 1.0, 14 | dde6-signoff-1 |
-| bench | self-checking, mutants, coverage | 12 runs pass at 6 lanes; lines and branches 100%; mutants 96.667% and 90% (survivors 10, 97, 105) | dde6-signoff-2, bench-2 |
+| bench | self-checking, mutants, coverage | 12 runs pass at 6 lanes; lines and branches 100%; mutants 96.667% and 90% (survivors 10, 97, 105, each proved equivalent by `make prove`) | release-4, dde6-signoff-2, bench-2, formal-6 |
 | cells | 162,000 at most (limit) | 81,118 synthesized (82,637 by sign-off's count), 100,933 placed | dde6-synth-1, dde6-signoff-1 |
 | starting utilization | 66% | 66.03% | dde6-place-1 |
 | band utilization | at most about 66% | 59.5% (A-B), 59.4% (C-D); global-route overflow 0 | dde6-place-1 |
-| outline | 3:2, fixed at RTL freeze | 2292.00 x 1527.12 um die | doc/plan.rst |
+| outline | 3:2, fixed at RTL freeze; locked goal at most 3,500,200 um2 | 2292.00 x 1527.12 um die, 3,500,159 um2 | doc/plan.rst, release-4 |
+| views | LEF, Liberty, SPEF at both corners, netlist, SDC by mode | written, LEF pins equal to the routed DEF's, each port's slack from the views within the allowed gap of sign-off's | release-4 |
 | SRAM clock advance | 0.70 to 0.90 ns slow | 0.758 ns slow, 0.356 ns fast | dde6-signoff-1 |
 | routing | Metal1 to Metal5, no violation | 0 router, 0 antenna, 0 DRC markers (main and extra decks) | dde6-signoff-1 |
 | power | | 201.8 mW on the workload at 6.430 ns, typical corner (no glitch power) | dde6-signoff-1 |
@@ -197,15 +216,16 @@ views under `$FLOW_HOME`.
 | `make synth-lanes LANES=N` | synthesis at another lane count (5 to 8) into `build/synth_lanes/N`, outside CI |
 | `make bench-runs`, `make bench-runs-selftest` | the bench runs of `tb/bench_runs.txt` (resets at the minimum and at random lengths at 6.430, 6.176 and 5.787 ns, and short runs at 5 to 8 lanes), then runs with resets one cycle short, which must fail |
 | `make place` / `make route` | the flow to placement or detailed routing, each stage a checkpoint |
-| `make gds`, `make views` | the merged GDS, and for each revision the GDS, LEF, Liberty and SPEF per corner, netlist and SDC by mode under `build/handoff/base`, `build/handoff/eco` and `build/handoff/dde_173` |
+| `make gds`, `make views` | the merged GDS, and for each revision the GDS, LEF, Liberty and SPEF per corner, netlist and SDC by mode under `build/handoff/base`, `build/handoff/eco` and `build/handoff/dde_173`, and with `LEVEL=dde6` under `build/handoff/dde6` |
+| `make check-views-selftest-base` (`-dde6` and so on) | the views of one revision against its routed DEF and its sign-off run's port slacks, then a moved pin and a 1 ns period, which must fail (after `make signoff`) |
 | `make eco`, `make eco-report`, `make eco-equivalence` | the ECO rounds on the routed base, the cells touched against the limits and the frozen set, and the last round's equivalence with the RTL |
 | `make grade-budget`, `make grade`, `make grade-report`, `make grade-equivalence` | the routed base timed at 5.787 ns by path class, the speed grade's rounds on the ECO revision's last round, the cells touched over both revisions' rounds, and the last round's equivalence with the RTL |
 | `make early` | the early sign-off on the placed database |
-| `make signoff` | everything to GDS, the project's checks, the full sign-off of `dde`, the ECO and grade rounds with their reports, self-test and equivalence checks, the hand-off views of the three revisions, then the full sign-off of `dde_eco` and of `dde_173`, and last the checks, views and full sign-off of `dde6`, one after the other; only SIGNOFF PASS passes. `SIGNOFF_FLAGS=--record` or `--release` is passed to every run, and each run uses 8 cores (`SIGNOFF_JOBS`) |
+| `make signoff` | everything to GDS, the project's checks, the full sign-off of `dde`, the ECO and grade rounds with their reports, self-test and equivalence checks, the hand-off views of the three revisions, then the full sign-off of `dde_eco` and of `dde_173` and the check of the three revisions' views, and last the checks, views, full sign-off and views check of `dde6`, one after the other; only SIGNOFF PASS passes. `SIGNOFF_FLAGS=--record` or `--release` is passed to every run, and each run uses 8 cores (`SIGNOFF_JOBS`) |
 | `make xcheck-selftest` | no control output unknown after reset (four-state simulation), and the same run without reset fails |
 | `make scan-check-selftest` | every chain traced and shifted on the routed netlist, and two bad netlists fail |
 | `make check-floorplan-selftest`, `make check-route-selftest` | the floorplan and routing checks, each failing on bad cases |
-| `make prove` | formal proofs of the two mutant survivors, each with bad inputs that must fail |
+| `make prove` | formal proofs of the mutant survivors of `dde` (9, 97) and `dde6` (10, 97, 105), at 8 and 6 lanes, each with bad inputs that must fail (outside CI, about 4 minutes on 4 threads) |
 | `make check-clock-selftest` | the clock report (advance, skew, insertion at both corners against the specification) on the routed base, and on limits that the tree cannot meet, which must fail |
 
 `build/` is where every result goes. Make it a link to a folder outside the
@@ -232,7 +252,7 @@ Open:
 
 - The release runs leave the kit's extra DRC rules out, as sign-off does
   at a release of this size. The full deck (main and extra rules) ran on
-  all three layouts in signoff-7 with no marker.
+  all three 8-lane layouts in signoff-7 with no marker.
 - Global routing ends with one gcell edge one track over the adjusted
   capacity (free tracks left), at the east end of row B's west pin
   channel. Moving the Metal5 straps cleared the earlier edge; closing the
@@ -247,23 +267,39 @@ Open:
   traced
   (`runs/eco_173_1.rst`).
 
-- `dde6` has passed sign-off at its own level from a clean checkout
-  (dde6-signoff-3), but not under the release bars (`--release`), and no
-  `make signoff` over all four levels has run (it would add about an hour
-  to the release run's 1 h 53 min).
+- The release runs leave the kit's extra DRC rules out at `dde6` too. The
+  DRC check alone with the full deck then ran with no marker on `dde6`'s
+  GDS from the release-4 build (`runs/release_4.rst`), as it had in
+  dde6-signoff-3.
 
 Known weaknesses, listed plainly:
 
-- `dde6` keeps three mutant survivors (96.667% and 90% against the bars of
-  85% and 70%). Survivors 10 and 97 are the 8-lane survivors 9 and 97,
-  whose proofs (`make prove`) ran at the units' 8-lane default only.
-  Survivor 105 holds one `lo` macro's read enable high, which changes that
-  macro's output only in write cycles, whose rows no output uses. Sign-off's
-  own analysis of it ran out of time, and a hash of every port over the
-  twelve bench runs, made outside the repository, showed no difference;
-  no proof covers every input (`runs/bench_2.rst`).
+- The views check holds each port's slack from the Liberty views within a
+  gap of sign-off's, not equal to it. The gap allowed is the 10% spread of
+  the reference latency under the derates plus 0.15 ns for the port
+  driver, which sign-off models and the views leave to the chip. The views
+  read up to 0.30 ns more setup slack than sign-off at the slow corner and
+  0.02 to 0.07 ns more hold slack at the inputs at the fast corner; the
+  integration notes ask for that hold margin at the chip. The parts of the
+  gap were traced on two ports, not on every port (`runs/release_4.rst`).
 
-- Two mutant survivors are left in sign-off's mutant check. `make prove`
+- `dde6` keeps three mutant survivors in sign-off's mutant check (96.667%
+  and 90% against the bars of 85% and 70%), and `make prove` proves each
+  equivalent at the block's outputs (run formal-6, `runs/formal_6.rst`).
+  Survivors 10 and 97 are the 8-lane survivors 9 and 97. The lane has no
+  lane count, and the input unit's proof and the two guarantees around the
+  lane were run again at 6 lanes with the same results. Survivor 105 holds
+  one `lo` macro's read enable high in its write cycles. It is proved in
+  four parts (line buffer, input unit, lane, arbiter) joined by a written
+  argument. The proof assumes `scan_en` and `scan_mode` low and the pixel
+  reset at power-up, and of the macro only that a pure read gives the
+  stored word; in every other cycle, a write with read enable included, its
+  output is any value. With `scan_mode` high and the streams running the
+  rows of that mutant do differ, and whether that reaches `diff_data` was
+  not checked; the interface requires `scan_mode` low in functional mode.
+  No test kills any of the three, and the design was not changed for them.
+
+- `dde` keeps two mutant survivors in sign-off's mutant check. `make prove`
   (SymbiYosys, outside CI, `formal/README.rst`) proves `since_q` without
   its reset equivalent at the input unit for pixel resets of at least 24
   cycles (160 ns at the slowest clock), while a 17-cycle reset shows a real
