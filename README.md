@@ -10,8 +10,7 @@ block is one flat level with twelve 256x48 SRAM macros, signed off at
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: release 1.3 is the commit that records run release-4 (named
-under Releases). It holds the three revisions of the block, the base `dde`
+**Status: release 1.3 (commit 6e66555) holds the three revisions of the block, the base `dde`
 (155.5 MHz), the ECO revision `dde_eco` (161.9 MHz) and the speed grade
 `dde_173` (172.8 MHz), and the 6-lane derivative `dde6` (155.5 MHz). One
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
@@ -137,8 +136,8 @@ lanes, both revisions' ECO reports, the self-tests and both equivalence
 checks passing (run release-3, `runs/release_3.rst`, 1 h 53 min). Every
 figure is as in release 1.1.
 
-Release 1.3, with `dde6`, is the commit that records run release-4 and
-adds only records, documents and the proofs of `make prove` (run formal-6)
+Release 1.3, with `dde6`, is commit 6e66555, which records run release-4
+and adds only records, documents and the proofs of `make prove` (run formal-6)
 to commit b679b06. There, one `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout beside the locked limits rebuilt both levels and gave
 SIGNOFF PASS under the release bars for `dde` (30 checks), `dde_eco` (31),
