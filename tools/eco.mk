@@ -25,3 +25,28 @@ eco_equiv_command = rm -rf $(call eco_eq_dir,$(2))/in && mkdir -p $(call eco_eq_
 		-e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SYNTH_LIBS),\"$(lib)\")))|" \
 		tools/eqcheck_job.yaml >$(call eco_eq_dir,$(2))/job.yaml \
 	&& cd $(call eco_eq_dir,$(2)) && eqcheck --config job.yaml
+
+# Workload activity of a routed netlist: the bench's workload run in the compiled simulator, which writes the
+# toggle counts and time high of every net of the block as SAIF
+# $(1): netlist, $(2): output folder, $(3): clk_pix period
+lp_activity_command = rm -rf $(2) && mkdir -p $(2) && cd $(2) \
+	&& poppy verilate --binary --timing --trace-saif --timescale 1ns/1ps -Wno-fatal -j $(THREADS) \
+		$(SIM_CELLS) $(SIM_SRAM) $(SIM_DEFINES) $(abspath $(1) model/dde_model.sv tb/dde_tb.sv tests/power/dde_activity.sv) \
+		+incdir+$(abspath tb) --top dde_tb -o bench >build.log 2>&1 \
+	&& ./obj_dir/bench +test=workload +period_ns=$(3) +seed=1 +saif=activity.saif >run.log 2>&1 \
+	&& grep -q "^BENCH PASS" run.log && rm -rf obj_dir
+
+# $(1): round script, $(2): start database, $(3): its parasitics, $(4): round folder, $(5): clk_pix period, $(6): SAIF
+lp_round_command = env LP_ACTIVITY=$(abspath $(6)) $(call eco_round_command,$(1),$(2),$(3),$(4),$(5))
+
+# $(1): round folder, $(2): clk_pix period, $(3): SAIF
+lp_power_command = env FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ECO_ROUND_DIR=$(1) ECO_PERIOD=$(2) LP_ACTIVITY=$(abspath $(3)) \
+	laypnr -exit eco/lp_power.tcl
+
+# $(1): routed database, $(2): sign-off's instance power table, $(3): report
+lp_breakdown_command = env FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ECO_START=$(1) ECO_PERIOD=$(LP_PERIOD) \
+	LP_POWER_TABLE=$(2) LP_REPORT=$(3) laypnr -exit eco/lp_breakdown.tcl
+
+# $(1): routed database, $(2): its parasitics, $(3): SAIF
+lp_activity_check_command = env FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ECO_START=$(1) ECO_START_PARASITICS=$(2) \
+	ECO_PERIOD=$(LP_PERIOD) LP_ACTIVITY=$(abspath $(3)) laypnr -exit eco/lp_activity_check.tcl
