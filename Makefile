@@ -42,8 +42,8 @@ GDS_COMMAND = $(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM_DIR)/sg13g2.l
 RTL_FILES = $(shell test -f $(RTL_LIST) && sed -e 's,//.*,,' -e 's,\#.*,,' $(RTL_LIST) | \
 	while read -r name; do test -z "$$name" || { test -e "$$name" && echo "$$name" || echo "$(dir $(RTL_LIST))$$name"; }; done)
 
-.PHONY: ci-dde ci-dde6 check-released check-released-selftest signoff-dde signoff-dde6 check-views-base check-views-eco \
-	check-views-dde_173 check-views-dde6
+.PHONY: ci-dde ci-dde-checks ci-dde-checks-in-order ci-dde6 check-released check-released-selftest signoff-dde signoff-dde6 check-views-base check-views-eco \
+	check-views-dde_173 check-views-dde6 check-views-dde_lp
 .PHONY: all synth floorplan pdn scan place place-report cts global-route route extract route-report image image-routed \
 	gds views flow-ci ci check-floorplan check-floorplan-selftest check-route check-route-selftest check-clock-selftest early equivalence \
 	signoff clean FORCE
@@ -75,9 +75,16 @@ ci:
 ci-level-%:
 	$(MAKE) -j1 LEVEL=$* ci-$*
 
-ci-dde: bench-signoff bench-runs-selftest flow-ci check-floorplan-selftest check-route-selftest check-clock-selftest early \
-	equivalence xcheck-selftest scan-check-selftest eco-report eco-report-selftest eco-equivalence grade-report \
-	grade-equivalence check-released-selftest
+# The workload's activity for the power round runs on one core beside the checks of the routed base
+ci-dde: bench-signoff bench-runs-selftest flow-ci ci-dde-checks lp-activity-selftest lp-report lp-report-selftest lp-equivalence
+
+ci-dde-checks: flow-ci
+	$(MAKE) -j2 --output-sync=line lp-activity ci-dde-checks-in-order
+
+ci-dde-checks-in-order:
+	$(MAKE) -j1 check-floorplan-selftest check-route-selftest check-clock-selftest early equivalence xcheck-selftest \
+		scan-check-selftest eco-report eco-report-selftest eco-equivalence grade-report grade-equivalence \
+		check-released-selftest
 
 ci-dde6: bench-signoff bench-runs-selftest flow-ci check-floorplan-selftest check-route-selftest check-clock-selftest early \
 	equivalence xcheck-selftest scan-check-selftest
@@ -174,6 +181,12 @@ $(HANDOFF_DIR)/dde_173.stamp: $(GRADE_LAST).stamp $(GRADE_LAST)_gds.stamp FORCE
 		-- '$(call views_all,$(GRADE_LAST)/$(TOP).odb,$(GRADE_LAST)/parasitics,$(HANDOFF_DIR)/dde_173,$(GRADE_PERIOD),$(GRADE_LAST)/$(TOP).gds)'
 	@ls -l $(HANDOFF_DIR)/dde_173
 
+$(HANDOFF_DIR)/dde_lp.stamp: $(LP_LAST).stamp $(LP_LAST)_gds.stamp FORCE
+	@$(STAMP) $@ $(HANDOFF_DIR)/dde_lp.log $(LP_LAST)/$(TOP).odb $(LP_LAST)/parasitics/slow.spef $(LP_LAST)/$(TOP).gds \
+		flow/views.tcl $(LAYOUT_SCRIPTS) $(CONSTRAINTS) \
+		-- '$(call views_all,$(LP_LAST)/$(TOP).odb,$(LP_LAST)/parasitics,$(HANDOFF_DIR)/dde_lp,$(LP_PERIOD),$(LP_LAST)/$(TOP).gds)'
+	@ls -l $(HANDOFF_DIR)/dde_lp
+
 # Each revision's abstract against its routed DEF, and its timing views against the sign-off run's port slacks.
 # $(1): view, $(2): routed DEF, $(3): sign-off configuration
 SIGNOFF_OUT ?= build/signoff
@@ -193,6 +206,9 @@ check-views-dde_173:
 
 check-views-dde6:
 	$(call views_check,dde6,$(FLOW_DIR)/7_route.def,$(TOP))
+
+check-views-dde_lp:
+	$(call views_check,dde_lp,$(LP_LAST)/$(TOP).def,$(TOP)_lp)
 
 # A moved pin and a slow-corner period that the view cannot meet must fail
 check-views-selftest-%: check-views-%
@@ -215,6 +231,7 @@ SIGNOFF_NAME_base = $(TOP)
 SIGNOFF_NAME_eco = $(TOP)_eco
 SIGNOFF_NAME_dde_173 = $(TOP)_173
 SIGNOFF_NAME_dde6 = $(TOP)
+SIGNOFF_NAME_dde_lp = $(TOP)_lp
 
 # The released 8-lane netlist and layouts, rebuilt from this checkout, against their released checksums
 RELEASED_SUMS := tests/cases/released/dde.sha256
@@ -292,7 +309,7 @@ check-route-selftest: $(FLOW_DIR)/route_report.stamp
 	python3 scripts/check_route.py --pending signoff/pending $(ROUTE_SUMMARIES)
 	@echo "check-route-selftest: 2 bad cases failed, the routed design passed"
 
-# Full sign-off of the three revisions with the project's own checks. The routed reports hold the clock report and
+# Full sign-off of every revision with the project's own checks. The routed reports hold the clock report and
 # the count of instances on paths failing at the ECO period. Only SIGNOFF PASS passes: an open item fails too.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
@@ -300,7 +317,8 @@ signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 
 	tail -45 $(BUILD_DIR)/signoff_$(1).log; test $$status -eq 0 && grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff_$(1).log
 
 # The runs go one after the other: run side by side, 20 minutes apart, the machine ran out of memory
-# while two ran their decks, and the ECO run was killed. The derivative follows the three released revisions.
+# while two ran their decks, and the ECO run was killed. The derivative follows the three released revisions,
+# and the power revision comes last. Its views are checked whatever its verdict, since its power goal is open.
 signoff: signoff-$(LEVEL)
 
 signoff-dde6: $(FLOW_DIR)/route_report.stamp $(FLOW_DIR)/gds.stamp
@@ -312,11 +330,12 @@ signoff-dde: $(FLOW_DIR)/route_report.stamp $(FLOW_DIR)/gds.stamp
 	$(MAKE) check-floorplan check-route xcheck scan-check bench-runs-selftest
 	@$(call signoff_run,$(TOP))
 	$(MAKE) eco eco-report eco-report-selftest eco-equivalence eco-gds grade-budget grade grade-report \
-		grade-equivalence grade-gds views
+		grade-equivalence grade-gds lp-activity-selftest lp lp-report lp-report-selftest lp-equivalence lp-gds views
 	@$(call signoff_run,$(TOP)_eco)
 	@$(call signoff_run,$(TOP)_173)
 	$(MAKE) check-views-selftest-base check-views-eco check-views-dde_173
 	$(MAKE) LEVEL=dde6 signoff-dde6
+	@$(call signoff_run,$(TOP)_lp); status=$$?; $(MAKE) check-views-dde_lp && exit $$status
 
 early: $(FLOW_DIR)/place.stamp
 	@test -f signoff/$(TOP).toml || { echo "early: signoff/$(TOP).toml is missing" >&2; exit 1; }

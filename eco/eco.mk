@@ -61,19 +61,20 @@ $(ECO_DIR)/report.stamp: eco FORCE
 	@cat $(ECO_DIR)/eco_report.rpt
 
 # The report must fail on each bad case made from the last round, and pass on the rounds
+# $(1): case, $(2): message that it must give, $(3): last round's folder, $(4): revision's folder
 eco_selftest_case = echo "eco-report-selftest: case $(1)" \
-	&& sed -f tests/cases/eco/$(1).sed $(ECO_LAST)/$(TOP).def >$(ECO_DIR)/selftest/$(1).def \
-	&& if $(call eco_report_command,$(1)=$(ECO_DIR)/selftest/$(1).def,$(ECO_DIR)/selftest/$(1).rpt) \
-		>$(ECO_DIR)/selftest/$(1).log 2>&1; then echo "eco-report-selftest: $(1) passed" >&2; exit 1; fi \
-	&& grep -m 1 '$(2)' $(ECO_DIR)/selftest/$(1).log && rm $(ECO_DIR)/selftest/$(1).def
+	&& sed -f tests/cases/eco/$(1).sed $(3)/$(TOP).def >$(4)/selftest/$(1).def \
+	&& if $(call eco_report_command,$(1)=$(4)/selftest/$(1).def,$(4)/selftest/$(1).rpt) \
+		>$(4)/selftest/$(1).log 2>&1; then echo "eco-report-selftest: $(1) passed" >&2; exit 1; fi \
+	&& grep -m 1 '$(2)' $(4)/selftest/$(1).log && rm $(4)/selftest/$(1).def
 
 eco-report-selftest: eco
 	@mkdir -p $(ECO_DIR)/selftest
-	@$(call eco_selftest_case,moved_flop,FAIL moved_flop: flip-flop .* changed)
-	@$(call eco_selftest_case,resized_clock_buffer,FAIL resized_clock_buffer: clock tree cell .* changed)
-	@$(call eco_selftest_case,shifted_pin,FAIL shifted_pin: pin .* differs)
-	@$(call eco_selftest_case,narrowed_strap,FAIL narrowed_strap: power grid of .* differs)
-	@$(call eco_selftest_case,resized_inverters,FAIL resized_inverters touches .* over)
+	@$(call eco_selftest_case,moved_flop,FAIL moved_flop: flip-flop .* changed,$(ECO_LAST),$(ECO_DIR))
+	@$(call eco_selftest_case,resized_clock_buffer,FAIL resized_clock_buffer: clock tree cell .* changed,$(ECO_LAST),$(ECO_DIR))
+	@$(call eco_selftest_case,shifted_pin,FAIL shifted_pin: pin .* differs,$(ECO_LAST),$(ECO_DIR))
+	@$(call eco_selftest_case,narrowed_strap,FAIL narrowed_strap: power grid of .* differs,$(ECO_LAST),$(ECO_DIR))
+	@$(call eco_selftest_case,resized_inverters,FAIL resized_inverters touches .* over,$(ECO_LAST),$(ECO_DIR))
 	@$(call eco_report_command,$(ECO_ROUND_DEFS),$(ECO_DIR)/selftest/rounds.rpt) >$(ECO_DIR)/selftest/rounds.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/selftest/rounds.log; echo "eco-report-selftest: the rounds failed" >&2; exit 1; }
 	@echo "eco-report-selftest: 5 bad cases failed, the rounds passed"
@@ -134,3 +135,85 @@ $(BUILD_DIR)/grade_equivalence.stamp: $(GRADE_LAST).stamp FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/grade_equivalence.log $(GRADE_LAST)/$(TOP).v $(RTL_LIST) $(RTL_FILES) tools/eco.mk \
 		$(EQUIV_JOB) scripts/remove_port.py -- '$(call eco_equiv_command,$(GRADE_LAST)/$(TOP).v,eqcheck_173)'
 	@tail -1 $(BUILD_DIR)/grade_equivalence.log
+
+# The power-recovery revision dde_lp: one round on the routed base at the base's period, its cells chosen by
+# the power that they save on the workload of sign-off's power check
+LP_DIR ?= $(BUILD_DIR)/eco_lp
+LP_ROUNDS := 1
+LP_LAST := $(LP_DIR)/round_$(lastword $(LP_ROUNDS))
+LP_PERIOD := 6.430
+LP_ACTIVITY := $(LP_DIR)/activity/activity.saif
+LP_ROUND_DEFS = $(foreach round,$(LP_ROUNDS),dde_lp_round_$(round)=$(LP_DIR)/round_$(round)/$(TOP).def)
+
+.PHONY: lp lp-activity lp-activity-selftest lp-report lp-report-selftest lp-equivalence lp-gds
+
+lp: $(LP_LAST).stamp
+lp-activity: $(LP_DIR)/activity.stamp
+lp-report: $(LP_DIR)/report.stamp
+lp-equivalence: $(BUILD_DIR)/lp_equivalence.stamp
+lp-gds: $(LP_LAST)_gds.stamp
+
+# The workload on the routed base's netlist, as sign-off's power check runs it
+$(LP_DIR)/activity.stamp: $(FLOW_DIR)/route.stamp FORCE
+	@$(STAMP) $@ $(LP_DIR)/activity.log $(FLOW_DIR)/7_route.v model/dde_model.sv tb/dde_tb.sv tb/dde_tb_tests.svh \
+		tests/power/dde_activity.sv tools/eco.mk -- '$(call lp_activity_command,$(FLOW_DIR)/7_route.v,$(LP_DIR)/activity,$(LP_PERIOD))'
+	@tail -4 $(LP_DIR)/activity/run.log
+
+# Activity whose unit nets have other names must fail the annotation, and the workload's must pass it
+lp-activity-selftest: lp-activity $(ECO_DIR)/base.stamp
+	@mkdir -p $(LP_DIR)/selftest
+	sed -e 's/^    (u_/    (other_u_/' -e 's/(INSTANCE u_/(INSTANCE other_u_/' $(LP_ACTIVITY) >$(LP_DIR)/selftest/other_names.saif
+	@if $(call lp_activity_check_command,$(ECO_BASE)/7_route.odb,$(ECO_DIR)/base/parasitics,$(LP_DIR)/selftest/other_names.saif) \
+		>$(LP_DIR)/selftest/other_names.log 2>&1; then \
+		echo "lp-activity-selftest: activity with other net names passed" >&2; exit 1; fi
+	@grep 'lp: FAIL the activity file names too few' $(LP_DIR)/selftest/other_names.log
+	@rm $(LP_DIR)/selftest/other_names.saif
+	$(call lp_activity_check_command,$(ECO_BASE)/7_route.odb,$(ECO_DIR)/base/parasitics,$(LP_ACTIVITY)) \
+		>$(LP_DIR)/selftest/workload.log 2>&1 || { tail -5 $(LP_DIR)/selftest/workload.log; exit 1; }
+	@grep '^lp: activity of' $(LP_DIR)/selftest/workload.log
+	@echo "lp-activity-selftest: activity with other net names failed, the workload's passed"
+
+# The round, the extraction of its DEF, its timing and its power on those parasitics
+$(LP_DIR)/round_1.stamp: $(ECO_DIR)/base.stamp $(LP_DIR)/activity.stamp FORCE
+	@$(STAMP) $@ $(LP_DIR)/round_1/round.log $(ECO_BASE)/7_route.odb $(ECO_DIR)/base/parasitics/slow.spef \
+		$(ECO_DIR)/base/parasitics/fast.spef $(ECO_DIR)/base/parasitics/nominal.spef $(LP_ACTIVITY) \
+		eco/dde_lp_round_1.tcl eco/lp.tcl eco/lp_power.tcl $(ECO_SCRIPTS) \
+		-- '$(call lp_round_command,eco/dde_lp_round_1.tcl,$(ECO_BASE)/7_route.odb,$(ECO_DIR)/base/parasitics,$(LP_DIR)/round_1,$(LP_PERIOD),$(LP_ACTIVITY)) \
+		&& $(call extract_command,$(LP_DIR)/round_1/$(TOP).def,$(LP_DIR)/round_1/parasitics) \
+		&& $(call eco_timing_command,$(LP_DIR)/round_1,1,$(LP_PERIOD)) \
+		&& $(call lp_power_command,$(LP_DIR)/round_1,$(LP_PERIOD),$(LP_ACTIVITY))'
+	@cat $(LP_DIR)/round_1/reports/round.rpt
+
+$(LP_DIR)/round_%_gds.stamp: $(LP_DIR)/round_%.stamp FORCE
+	@$(STAMP) $@ $(LP_DIR)/round_$*/gds.log $(LP_DIR)/round_$*/$(TOP).def scripts/merge_gds.py \
+		-- '$(call eco_gds_command,$(LP_DIR)/round_$*/$(TOP).def,$(LP_DIR)/round_$*/$(TOP).gds)'
+
+$(LP_DIR)/report.stamp: lp FORCE
+	@$(STAMP) $@ $(LP_DIR)/report.log $(ECO_BASE)/7_route.def $(foreach round,$(LP_ROUNDS),$(LP_DIR)/round_$(round)/$(TOP).def) \
+		scripts/eco_report.py eco/eco.mk -- '$(call eco_report_command,$(LP_ROUND_DEFS),$(LP_DIR)/eco_report.rpt)'
+	@cat $(LP_DIR)/eco_report.rpt
+
+# The report must fail on each bad case made from the round, and pass on the round
+lp-report-selftest: lp
+	@mkdir -p $(LP_DIR)/selftest
+	@$(call eco_selftest_case,moved_flop,FAIL moved_flop: flip-flop .* changed,$(LP_LAST),$(LP_DIR))
+	@$(call eco_selftest_case,resized_clock_buffer,FAIL resized_clock_buffer: clock tree cell .* changed,$(LP_LAST),$(LP_DIR))
+	@$(call eco_selftest_case,shifted_pin,FAIL shifted_pin: pin .* differs,$(LP_LAST),$(LP_DIR))
+	@$(call eco_selftest_case,narrowed_strap,FAIL narrowed_strap: power grid of .* differs,$(LP_LAST),$(LP_DIR))
+	@$(call eco_selftest_case,resized_inverters,FAIL resized_inverters touches .* over,$(LP_LAST),$(LP_DIR))
+	@$(call eco_report_command,$(LP_ROUND_DEFS),$(LP_DIR)/selftest/rounds.rpt) >$(LP_DIR)/selftest/rounds.log 2>&1 \
+		|| { tail -20 $(LP_DIR)/selftest/rounds.log; echo "lp-report-selftest: the round failed" >&2; exit 1; }
+	@echo "lp-report-selftest: 5 bad cases failed, the round passed"
+
+$(BUILD_DIR)/lp_equivalence.stamp: $(LP_LAST).stamp FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/lp_equivalence.log $(LP_LAST)/$(TOP).v $(RTL_LIST) $(RTL_FILES) tools/eco.mk \
+		$(EQUIV_JOB) scripts/remove_port.py -- '$(call eco_equiv_command,$(LP_LAST)/$(TOP).v,eqcheck_lp)'
+	@tail -1 $(BUILD_DIR)/lp_equivalence.log
+
+# Where the base's power goes by sign-off's own power figures, after its sign-off run
+LP_POWER_TABLE ?= $(SIGNOFF_OUT)/$(TOP)/power/instances.tsv
+
+.PHONY: lp-breakdown
+lp-breakdown:
+	$(call lp_breakdown_command,$(ECO_BASE)/7_route.odb,$(LP_POWER_TABLE),$(LP_DIR)/power_breakdown.rpt)
+	@cat $(LP_DIR)/power_breakdown.rpt

@@ -13,4 +13,4 @@ BENCH_RUNS_LIST := tb/bench_runs.txt
 BENCH_RUNS_BAD_LIST := tb/bench_runs_bad.txt
 THREADS := 8
 BASE_VIEW := base
-VIEWS := base eco dde_173
+VIEWS := base eco dde_173 dde_lp

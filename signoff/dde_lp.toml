@@ -1,0 +1,126 @@
+include = ["signoff/dde.limits.toml", "signoff/dde_power.toml"]
+design = "design.json"
+patience = 3
+
+# the routed base and the power round's folder
+[vars]
+base = "build/flow"
+lp = "build/eco_lp"
+
+[files]
+synth = "build/synth/dde.v"
+def = "$lp/round_1/dde.def"
+gds = "$lp/round_1/dde.gds"
+
+# the power recovery on the routed base
+[frozen]
+start = "$base/7_route.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the power-recovery revision is the routed base with combinational cells downsized where the workload's activity makes it pay, with the RTL, netlist function, floorplan, macros, pins, power grid, flip-flops and clock tree frozen"
+
+# the workload at the base's period
+[power]
+workload = "test=workload +period_ns=6.430"
+
+# the revision's own target: 2.4% below the base's 253.0 mW on the same workload
+[[goal]]
+figure = "power_mw"
+max = 247.0
+
+# scan ports, budgets of the scan-port constraints in both modes
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dde_func.sdc", "constraints/dde_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dde_shift.sdc", "constraints/dde_scan.sdc"]
+
+# scan chains stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and the chain ends replace the tie cells of scan_out"
+
+# reset chains
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+to = ["u_rst_pix_sync.stage1_q"]
+modes = ["func"]
+reason = "the raw pixel reset reaches only the D pin of its synchronizer's first stage"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_rst_reg_sync.stage1_q"]
+modes = ["func"]
+reason = "the raw register reset reaches only the D pin of its synchronizer's first stage"
+
+# settings handshake, register clock to pixel clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.apply_req_q"]
+to = ["u_cdc.u_apply_req_sync.stage1_q"]
+reason = "apply request of the settings handshake into clk_pix"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.apply_ack_q"]
+to = ["u_cdc.u_apply_ack_sync.stage1_q"]
+reason = "apply acknowledge back into clk_reg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.staged_q"]
+to = ["u_cdc.u_staged_sync.stage1_q"]
+reason = "staged flag read back into clk_reg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.staged_load_q"]
+to = ["u_cdc.u_staged_load_sync.stage1_q"]
+reason = "staged offset-load flag read back into clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_*"]
+to = ["u_cdc.staged_*"]
+gated_by = ["u_cdc.u_apply_req_sync.stage2_q"]
+reason = "held settings (clk_reg, gate u_held_gate) taken into the staged set and staged_load_q (clk_pix, gate u_staged_gate) only once the synchronized apply request is seen"
+
+# drift snapshot handshake, pixel clock to register clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.snap_req_q"]
+to = ["u_cdc.u_snap_req_sync.stage1_q"]
+reason = "snapshot request into clk_reg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.snap_ack_q"]
+to = ["u_cdc.u_snap_ack_sync.stage1_q"]
+reason = "snapshot acknowledge back into clk_pix"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.snapshot_*"]
+to = ["u_cdc.drift_*", "u_cdc.snap_primed", "u_regs.*"]
+gated_by = ["u_cdc.u_snap_req_sync.stage2_q"]
+reason = "snapshot (clk_pix, gate u_snapshot_gate) taken into drift, snap_primed, drift_count and the error bits (clk_reg, gate u_drift_gate) only once the synchronized snapshot request is seen"
+
+# pixel reset seen by the register domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_pix_sync.stage2_q"]
+to = ["u_cdc.u_pix_reset_sync.stage1_q"]
+reason = "the pixel domain's internal reset (u_rst_pix_sync.stage2_q or scan_mode) into clk_reg, for the register port's status"
