@@ -18,6 +18,12 @@ set lp_base_instances 122521
 set lp_max_touched [expr {int(0.04 * $lp_base_instances)}]
 set lp_batch 250
 set lp_least_saving 1e-8
+
+# A downsized cell must also keep its output slew at the slow corner under 0.35 ns, where nine in ten of
+# the base's outputs stay under 0.24 ns. A weak driver on a long net makes the delay follow the wire that
+# the router draws again: an inverter taken to size 1 on a 0.19 pF net lost 0.7 ns once its net was routed
+# again and gained 25% more capacitance.
+set lp_max_slew 0.35
 set lp_unbuffer_allowance 0.2
 
 # Read the routed base with the workload's activity
@@ -81,6 +87,16 @@ proc cell_slack {cell} {
     return $worst
 }
 
+# Give the worst slew at the slow corner on a cell's outputs
+proc output_slew {cell} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
 # Give the cells that drive a pin that breaks a slew, capacitance or fanout limit
 proc electrical_drivers {report} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
@@ -98,6 +114,18 @@ proc electrical_drivers {report} {
         }
     }
     dict keys $drivers
+}
+
+# Tell whether a cell drives a macro pin. The macros' inputs allow 0.595 ns of slew at the slow corner, a
+# quarter of the cells' limit, and a smaller driver broke it on two data pins once the nets were routed again.
+proc drives_macro {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getInst] getMaster] ne "NULL" && [[[$load getInst] getMaster] getName] in $::lp_macro_masters} { return 1 }
+        }
+    }
+    return 0
 }
 
 # The base's own limit misses are the macros' read-data pins against the macro's small output load limit,
@@ -122,6 +150,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$skip} continue
     set cell [get_cells [$inst getName]]
     if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
+    if {[drives_macro $inst]} continue
     set smaller [smaller_masters $master]
     if {[llength $smaller]} { lappend candidates [list $cell $master $smaller] }
     if {[string match sg13g2_buf_* $master] && ![regexp {^(input|output)[0-9]} [$inst getName]]} {
@@ -231,8 +260,9 @@ if {$method eq "recover"} {
 } else {
 
     # Change the queue in batches, best saving first, and re-time after each batch. A downsized cell whose
-    # paths lost the margin, or that drives a pin over a limit, goes back one size at a time, up to its
-    # first size. Buffer removal ends at the first batch that costs the margin, since it cannot go back.
+    # paths lost the margin, whose output slew is over its bound, or that drives a pin over a limit, goes back
+    # one size at a time, up to its first size. Buffer removal ends at the first batch that costs the margin,
+    # since it cannot go back.
     while {[llength $queue] && [dict size $resized] + [llength $removed] < $lp_max_touched} {
         set room [expr {$lp_max_touched - [dict size $resized] - [llength $removed]}]
         set batch [lrange $queue 0 [expr {min($lp_batch, $room) - 1}]]
@@ -259,7 +289,7 @@ if {$method eq "recover"} {
             set steps 0
             dict for {name entry} $resized {
                 lassign $entry cell master smaller index
-                if {[cell_slack $cell] >= $lp_setup_margin && $name ni $over} continue
+                if {[cell_slack $cell] >= $lp_setup_margin && [output_slew $cell] <= $lp_max_slew && $name ni $over} continue
                 incr steps
                 incr index -1
                 if {$index < 0} {
