@@ -11,12 +11,13 @@ Resets).
 Revisions and views
 -------------------
 
-Three revisions ship. They have the same RTL, netlist function, floorplan,
+Four revisions ship. They have the same RTL, netlist function, floorplan,
 macros, pins, power grid, flip-flops and clock tree, so they are
 interchangeable at the chip level. They differ in the pixel clock that they
-are signed off at and in the cells that the timing ECO resized, added or
+are signed off at and in the cells that an ECO round resized, added or
 moved. Choose the revision by the line rate of the sensor that the chip
-serves. A line takes 288 pixel-clock cycles.
+serves. A line takes 288 pixel-clock cycles. ``dde_lp`` serves the base's
+line rate with combinational cells downsized for power.
 
 ==========  ===========================  ================  ==============================
 revision    ``clk_pix``                  line rate         views (``make views``)
@@ -24,6 +25,7 @@ revision    ``clk_pix``                  line rate         views (``make views``
 base        6.430 ns (155.5 MHz)         up to 540 kHz     ``build/handoff/base``
 ECO         6.176 ns (161.9 MHz)         up to 562 kHz     ``build/handoff/eco``
 dde_173     5.787 ns (172.8 MHz)         up to 600 kHz     ``build/handoff/dde_173``
+dde_lp      6.430 ns (155.5 MHz)         up to 540 kHz     ``build/handoff/dde_lp``
 ==========  ===========================  ================  ==============================
 
 The 6-lane derivative ``dde6`` ships beside them as a block of its own
@@ -115,7 +117,9 @@ clock         functional   scan shift    insertion delay (base, slow)
               6.176 ns
               (ECO),
               5.787 ns
-              (dde_173)
+              (dde_173),
+              6.430 ns
+              (dde_lp)
 ``clk_reg``   40 ns        40 ns         0.98 ns
 ============  ===========  ============  ===============================
 

@@ -725,6 +725,94 @@ difference registers. Hold is +0.091 ns at the fast corner with no failing
 endpoint. The grade therefore needs only sizing on the lane products, well
 inside the ECO limits, and no buffered net topology.
 
+Power recovery at 155.5 MHz
+---------------------------
+
+The revision ``dde_lp`` is the base with part of its power recovered, for a
+chip that takes it in place of ``dde``. It runs at the base's 6.430 ns with
+the base's limits, and its own target is at most 247.0 mW on the workload at
+the typical corner, 2.4% below the base's 253.0 mW. Its frozen set and ECO
+limits are those of the 161.9 MHz revision: the RTL, netlist function,
+floorplan, macros, pins, power grid, flip-flops and clock tree stay as they
+are, and a round may touch at most 4% of the base's 122,521 instances (4,900)
+and add at most 2% to its 1,956,146 um2 of cell area. The base was sized for
+6.176 ns and has +0.595 ns of setup slack at 6.430 ns, so its logic has slack
+to give back for power.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power figures of the base (run release-4, the workload at
+6.430 ns, typical corner) fall into these groups (``make lp-breakdown``):
+
+.. table:: Power of the base by group
+
+   ======================  =========  =======
+   group                   mW         share
+   ======================  =========  =======
+   flip-flops              117.131    46.3%
+   macros                  61.102     24.2%
+   clock tree              33.351     13.2%
+   combinational cells     41.384     16.4%
+   total                   252.967
+   ======================  =========  =======
+
+Only the combinational cells may change. Among them, cells of the smallest
+drive take 89.9% of the group's power, drive 2 takes 7.7%, drive 4 1.8% and
+drives 8 and 16 0.6%. By family, inverters take 20.6%, ``o21ai`` 10.6%,
+``xnor2`` 10.5%, buffers 9.4%, ``a22oi`` 9.0% and ``xor2`` 6.5%, and no other
+family more than 6.2%. Most of this power is the switching of the cells'
+output nets, which the wires and the loads set, and a smaller cell does not
+change it.
+
+Budget
+~~~~~~
+
+Every combinational cell outside the frozen set and the hold buffers that
+has a smaller size in its family (4,515 cells) was downsized to its smallest
+size one at a time, and the power of the cell, the drivers of its inputs and
+its loads was compared on the workload's activity. The best 500 save
+0.393 mW, the best 2,000 save 0.751 mW and all 4,515 save 0.845 mW. The 356
+of them that drive a macro pin must keep their size (below), and without
+them all save 0.623 mW. Removing the 4,900 repair buffers that save the most
+would give about 0.63 to 0.79 mW by the same estimate. Every one of these
+cells has at least +0.594 ns of setup slack before any change, so the setup
+margin limits only what a cell may take once its neighbours have been
+downsized. The whole power of the 4,900 highest-power combinational cells
+is 11.6 mW, so even taking half of it away would be needed for the 6.0 mW
+that the target asks.
+
+The ECO limits therefore cannot reach 247.0 mW. Under 1 mW, or about
+252 mW, is the most that resizing and buffer removal can give on this
+layout. The target is kept as the revision's goal, and the miss stands in
+the pending list with the best figure.
+
+The round
+~~~~~~~~~
+
+``eco/dde_lp_round_1.tcl`` reads the routed base with sign-off's parasitics
+and the activity of the workload that sign-off's power check runs, simulated
+on the routed netlist (``make lp-activity``). It ranks the candidates by the
+power saved per cell touched, downsizes them in batches of 250 and times the
+design after each batch. A cell whose paths keep less than 0.2 ns of setup
+slack at the slow corner, or that drives a pin over its slew, capacitance or
+fanout limit, goes back one size at a time, and so does a cell whose output
+slew passes 0.35 ns at the slow corner, where nine in ten of the base's
+outputs stay under 0.24 ns (median 0.13 ns). A weak
+driver on a long net makes the delay follow the wire that the router draws
+again. Cells that drive a macro pin keep their size, since the macros' inputs
+allow only 0.595 ns of slew. Clock-tree cells, clock gates,
+flip-flops, synchronizers, macros, tie cells and hold buffers are never
+touched. The smaller cells keep their place, so only their nets are routed
+again. Hold is checked at the fast corner after the round.
+
+The router's power figures of the base are 12.8% below sign-off's, all in
+the flip-flops. With the same pin activities and slews, the router gives a
+scan flip-flop 3.69 uW of internal power where sign-off's timer gives
+5.90 uW. The clock tree and the macros agree within 0.01 mW, and the
+combinational cells within 0.9% (41.03 against 41.38 mW), so the ranking of
+combinational cells rests on figures that agree with sign-off's.
+
 Derivative at 6 lanes
 ---------------------
 

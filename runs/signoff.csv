@@ -59,3 +59,18 @@ dde_eco,setup_slack_ns,0.340879
 dde_eco,synth_cells,108952
 dde_eco,timed_endpoints,60880
 dde_eco,wire_length_um,5.6722e+06
+dde_lp,bench_lane_pixels_per_cycle,1
+dde_lp,bench_latency_cycles,14
+dde_lp,cell_area_um2,1.94657e+06
+dde_lp,core_area_um2,4.21279e+06
+dde_lp,die_area_um2,4.39647e+06
+dde_lp,excepted_endpoints,854
+dde_lp,exceptions,16
+dde_lp,hold_slack_ns,0.090681
+dde_lp,max_delays_ns,6
+dde_lp,period_ns,6.43
+dde_lp,power_mw,252.509
+dde_lp,setup_slack_ns,0.143288
+dde_lp,synth_cells,108952
+dde_lp,timed_endpoints,60880
+dde_lp,wire_length_um,5.67291e+06

@@ -398,3 +398,33 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0 (main rules, four layouts; main and extra rules on dde6 after the run)
      - 1,956,146; 1,956,411 (dde_173); 1,577,164 (dde6)
      - ``release_4.rst``
+   * - eco-lp-1
+     - a5fd994 (route-12, power round 1)
+     - power round: 2,710 cells downsized (2.212%), routed clean; three attempts before routing; two earlier versions failed (limit miss at two SRAM data pins, SRAM address path at -0.051 ns)
+     - +0.143 at 6.430
+     - 0.0
+     - +0.091
+     - n/a
+     - 0
+     - 1,946,573
+     - ``eco_lp_1.rst``
+   * - so-lp-1
+     - a06e653 (first version of the power round)
+     - ``signoff run signoff/dde_lp.toml --record``, stopped in DRC after electrical failed on two SRAM data pins (slew 0.644 and 0.620 ns, at most 0.595); power 252.008 mW
+     - +0.130 at 6.430 (flow)
+     - 0.0
+     - +0.087 (flow)
+     - n/a
+     - not run to its end
+     - 1,943,923
+     - ``eco_lp_1.rst``
+   * - so-lp-2
+     - a5fd994 (the round)
+     - ``signoff run signoff/dde_lp.toml --record``: 29 checks pass, DRC with the extra rules included; goals fail on power 252.51 mW (at most 247); figures recorded
+     - +0.143 at 6.430
+     - 0.0
+     - +0.091
+     - n/a
+     - 0 (main and extra rules)
+     - 1,946,573
+     - ``eco_lp_1.rst``
