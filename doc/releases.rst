@@ -376,7 +376,10 @@ and equivalence.
 
 With both levels, CI took 25 min 49 s, 30 min 57 s and 30 min 58 s on
 clean clones of commits e6b057d, 459571a and cd3402c, each with an empty
-HOME. The last ran while a DRC run used 8 of the machine's cores.
+HOME. The last ran while a DRC run used 8 of the machine's cores. With the
+power round added, CI took 29 min 31 s on a clean clone of commit a5fd994
+with an empty HOME, while a sign-off run of ``dde_lp`` used up to 4 cores,
+and rebuilt the round's DEF and netlist equal to those of so-lp-2.
 
 Open items
 ----------
