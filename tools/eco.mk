@@ -50,3 +50,8 @@ lp_breakdown_command = env FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ECO_START=$(1
 # $(1): routed database, $(2): its parasitics, $(3): SAIF
 lp_activity_check_command = env FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ECO_START=$(1) ECO_START_PARASITICS=$(2) \
 	ECO_PERIOD=$(LP_PERIOD) LP_ACTIVITY=$(abspath $(3)) laypnr -exit eco/lp_activity_check.tcl
+
+# $(1): step (routed or base), $(2): trace folder
+lp_trace_command = env FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ECO_PERIOD=$(LP_PERIOD) LP_TRACE_STEP=$(1) LP_TRACE_DIR=$(2) \
+	LP_ROUND_ODB=$(LP_LAST)/$(TOP).odb LP_ROUND_PARASITICS=$(LP_LAST)/parasitics LP_BASE_ODB=$(ECO_BASE)/7_route.odb \
+	LP_BASE_PARASITICS=$(ECO_DIR)/base/parasitics laypnr -exit eco/lp_trace.tcl
