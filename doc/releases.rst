@@ -402,8 +402,11 @@ sign-off under the release bars. These items are open.
   back. A bound set for each net from its routed load could take part of
   that back, and was not tried. Attempt 2 was not signed off.
 - The routed round keeps +0.143 ns of setup, 0.057 ns less than the margin
-  that it held on the base's wires. Which of the rerouted nets cost it was
-  not traced.
+  that it held on the base's wires. ``make lp-trace`` puts the whole loss
+  in the wires: on the worst path, nine downsized ``a21oi_1`` stages whose
+  nets the router drew again with 0.3 to 0.6 fF more wire. The router also
+  moved 3,810 nets that no resized cell touches (``runs/eco_lp_1.rst``).
+  The round's margin was not changed for it.
 - The router's power analysis gives the flip-flops 27% less power than
   sign-off (220.7 against 253.0 mW for the base), so the round's totals are
   not sign-off's. Its combinational figures, which rank the cells, agree

@@ -217,3 +217,12 @@ LP_POWER_TABLE ?= $(SIGNOFF_OUT)/$(TOP)/power/instances.tsv
 lp-breakdown:
 	$(call lp_breakdown_command,$(ECO_BASE)/7_route.odb,$(LP_POWER_TABLE),$(LP_DIR)/power_breakdown.rpt)
 	@cat $(LP_DIR)/power_breakdown.rpt
+
+# Where the routed round lost setup margin: its worst paths on its own wires against the base's wires with
+# the round's cells, stage by stage, and the change of every net's wire capacitance
+.PHONY: lp-trace
+lp-trace: lp
+	@rm -rf $(LP_DIR)/trace && mkdir -p $(LP_DIR)/trace
+	$(call lp_trace_command,routed,$(LP_DIR)/trace) >$(LP_DIR)/trace/routed.log 2>&1 || { tail -5 $(LP_DIR)/trace/routed.log; exit 1; }
+	$(call lp_trace_command,base,$(LP_DIR)/trace) >$(LP_DIR)/trace/base.log 2>&1 || { tail -5 $(LP_DIR)/trace/base.log; exit 1; }
+	@cat $(LP_DIR)/trace/trace.rpt

@@ -158,12 +158,42 @@ combinational power, router (mW)    41.033    40.585
 ==================================  ========  ========
 
 The routed round keeps +0.143 ns, 0.057 ns less than the margin that the
-round held on the base's wires. Only the nets of the 2,710 smaller cells
-were routed again and extracted anew, so the loss lies on those nets, but
-which of them cost it was not traced. The worst path is a tracker sum
+round held on the base's wires. The worst path is a tracker sum
 (``u_ref_r.g_lane[0].u_lane.acc_x_q[2]`` to
 ``u_ref_r.u_track.g_axis[0].g_pair[0].g_add.pair_q[32]``, 30 stages, 23%
 wire).
+
+Where the margin went (``make lp-trace``, ``eco/lp_trace.tcl``, run on the
+round of commit 3fb8d35, which rebuilt the round byte for byte): the trace
+times the routed round's 20 worst setup paths at the slow corner on the
+round's own parasitics, and the same paths through the same pins on the
+routed base given the round's 2,710 masters and the base's parasitics.
+
+- The worst path reads +0.1434 ns routed and +0.2005 ns on the base's
+  wires, so the whole loss of 0.057 ns is in the wires: the cells and their
+  pin loads are the same in both. It is a ripple of downsized
+  ``a21oi_1`` cells. Nine of its stages lost 2 ps or more each, 49 ps
+  together, and each of them drives a net that the router drew again
+  with 0.3 to 0.6 fF more wire (``u_ref_r.u_track._11606_/Y``: 1.39 to
+  2.02 fF, 8.8 ps).
+- Paths 1 to 5 lost 0.049 to 0.061 ns the same way. Of the 20 paths, 19
+  lost between 0.005 and 0.061 ns, and one gained 0.012 ns.
+- Over the whole design, at the slow corner, against the base:
+
+  ============================  ======  =========  =====================  =====================
+  nets                          count   changed    more wire              less wire
+                                        over 5%
+  ============================  ======  =========  =====================  =====================
+  on the 2,710 resized cells    6,771   4,607      2,836 (+2.461 pF)      1,771 (-1.007 pF)
+  all other nets                116,675 3,810      2,486 (+1.568 pF)      1,324 (-0.736 pF)
+  ============================  ======  =========  =====================  =====================
+
+  The rerouted nets came out longer on balance, and the router also moved
+  3,810 nets that no resized cell touches to make room, so the loss is
+  not only on the nets whose pins changed. The round's margin of 0.2 ns
+  held with 0.143 ns to spare against sign-off's zero; a round that must
+  keep a stated routed margin would need to allow about 0.06 ns for the
+  reroute on chains of downsized cells.
 
 Masters changed, the largest groups: 679 ``a21oi_2`` to ``a21oi_1``, 586
 ``inv_2`` to ``inv_1``, 468 ``nand2_2`` to ``nand2_1``, 195 ``a21o_2`` to

@@ -77,7 +77,7 @@ the full rebuild and sign-off, and `LEVEL=dde6` selects the derivative.
 | `make check-views-selftest-base` (`-eco`, `-dde_173`, `-dde6`) | one revision's views against its routed DEF and sign-off port slacks, then a moved pin and a 1 ns period, which must fail (after `make signoff`) |
 | `make eco`, `make eco-report`, `make eco-equivalence` | the ECO rounds on the routed base, the cells touched against the limits and the frozen set, and equivalence with the RTL |
 | `make grade-budget`, `make grade`, `make grade-report`, `make grade-equivalence` | the base timed at 5.787 ns, the speed grade's rounds, the cells touched over both revisions' rounds, and equivalence |
-| `make lp-activity`, `make lp`, `make lp-report`, `make lp-equivalence`, `make lp-breakdown` | the workload's activity on the routed base, the power-recovery round, its touched-cell report against the ECO limits and the frozen set, its equivalence with the RTL, and the base's power by group from sign-off's figures (after `make signoff`) |
+| `make lp-activity`, `make lp`, `make lp-report`, `make lp-equivalence`, `make lp-breakdown`, `make lp-trace` | the workload's activity on the routed base, the power-recovery round, its touched-cell report against the ECO limits and the frozen set, its equivalence with the RTL, the base's power by group from sign-off's figures (after `make signoff`), and where the routed round lost setup |
 | `make early` | the early sign-off on the placed database |
 | `make signoff` | every level rebuilt to GDS with its ECOs, checks and views, and the full sign-off of each configuration, `dde_lp` last, passing only on SIGNOFF PASS, so it fails while the power goal of `dde_lp` is open |
 | `make xcheck-selftest`, `make scan-check-selftest` | the four-state run after reset and the scan shift through every chain, each with bad cases that must fail |
@@ -107,7 +107,7 @@ Open:
 
 - `dde_lp` misses its power goal: 252.5 mW against at most 247.0 mW after three attempts, since the ECO limits leave only the combinational cells, 16% of the power (`runs/eco_lp_1.rst`). Every other check of its sign-off passes (so-lp-2), and it waits for release 1.4.
 - The router's slack-driven power recovery saved 0.22 mW more than the round after routing (attempt 2), without ranking by activity, and was not signed off (`runs/eco_lp_1.rst`).
-- The routed round keeps 0.057 ns less setup slack than the margin it held before routing, and which rerouted nets cost it was not traced (`runs/eco_lp_1.rst`).
+- The routed round keeps 0.057 ns less setup slack than the margin it held before routing: rerouted nets of downsized cells came out with more wire (`make lp-trace`, `runs/eco_lp_1.rst`).
 - The release runs leave the kit's extra DRC rules out. The full deck ran with no marker on the three 8-lane layouts in signoff-7 (`runs/signoff_7.rst`) and on `dde6` after release-4 (`runs/release_4.rst`).
 - Global routing of the base ends with one gcell edge one track over the adjusted capacity, with free tracks left (`runs/route_3.rst`).
 - The grade's round 1 logged 77 resizings against 74 resized cells, and the cells resized twice were not traced (`runs/eco_173_1.rst`).
