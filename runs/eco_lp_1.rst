@@ -163,8 +163,8 @@ round held on the base's wires. The worst path is a tracker sum
 ``u_ref_r.u_track.g_axis[0].g_pair[0].g_add.pair_q[32]``, 30 stages, 23%
 wire).
 
-Where the margin went (``make lp-trace``, ``eco/lp_trace.tcl``, run on the
-round of commit 3fb8d35, which rebuilt the round byte for byte): the trace
+Where the margin went (run trace-lp-1: ``make lp-trace`` at commit
+962a6ba, whose rebuilt round DEF has the SHA-256 of so-lp-2's): the trace
 times the routed round's 20 worst setup paths at the slow corner on the
 round's own parasitics, and the same paths through the same pins on the
 routed base given the round's 2,710 masters and the base's parasitics.

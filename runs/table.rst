@@ -428,3 +428,13 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0 (main and extra rules)
      - 1,946,573
      - ``eco_lp_1.rst``
+   * - trace-lp-1
+     - 962a6ba (the round, rebuilt equal to so-lp-2's DEF)
+     - ``make lp-trace``: the round's 20 worst setup paths on its own wires against the base's wires with the round's masters; the worst loses 0.057 ns, all in rerouted wires
+     - +0.143 at 6.430 (routed), +0.2005 on the base's wires
+     - 0.0
+     - n/a
+     - n/a
+     - n/a
+     - 1,946,573
+     - ``eco_lp_1.rst``
