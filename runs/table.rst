@@ -438,3 +438,13 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - n/a
      - 1,946,573
      - ``eco_lp_1.rst``
+   * - release-5
+     - 16b136a (clean checkout; ``dde_lp`` added, layouts of release 1.3)
+     - ``make signoff SIGNOFF_FLAGS=--release``: dde PASS (30 checks), dde_eco PASS (31), dde_173 PASS (31), dde6 PASS (30), dde_lp FAIL on its listed power goal alone (30 passed, 252.51 mW against at most 247); netlists, DEFs and GDS equal to release 1.3's and so-lp-2's; views of all five checked; 2 h 21 min
+     - +0.595 at 6.430; +0.341 at 6.176; +0.042 at 5.787; +0.719 (dde6); +0.143 (dde_lp)
+     - 0.0
+     - +0.091; +0.088 (dde6)
+     - as route-12; 0 (dde6)
+     - 0 (main rules, five layouts)
+     - 1,956,146; 1,956,411 (dde_173); 1,577,164 (dde6); 1,946,573 (dde_lp)
+     - ``release_5.rst``
