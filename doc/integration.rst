@@ -17,7 +17,11 @@ interchangeable at the chip level. They differ in the pixel clock that they
 are signed off at and in the cells that an ECO round resized, added or
 moved. Choose the revision by the line rate of the sensor that the chip
 serves. A line takes 288 pixel-clock cycles. ``dde_lp`` serves the base's
-line rate with combinational cells downsized for power.
+line rate with combinational cells downsized for power. It is not signed
+off: it misses its power goal (252.51 mW against at most 247.0 mW, 0.46 mW
+below the base) while every other check of its sign-off passes
+(release-5). Where a signed-off block is needed at 155.5 MHz, take the
+base.
 
 ==========  ===========================  ================  ==============================
 revision    ``clk_pix``                  line rate         views (``make views``)

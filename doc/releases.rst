@@ -4,9 +4,9 @@ Release history
 The difference engine ships in configurations that are built from the same
 RTL: the base ``dde`` at 155.5 MHz, the ECO revision ``dde_eco`` at
 161.9 MHz, the speed grade ``dde_173`` at 172.8 MHz and the 6-lane
-derivative ``dde6`` at 155.5 MHz. The power-recovery revision ``dde_lp`` is
-being added. The repository holds no release tag, so each release is named
-by its commit.
+derivative ``dde6`` at 155.5 MHz, and the power-recovery revision
+``dde_lp``, which is not signed off. The repository holds no release tag,
+so each release is named by its commit.
 
 ===========  ==========  ==============================  =================================  ==================  ==============================
 release      commit      run and its commit              configurations                     checks passed       time
@@ -15,17 +15,20 @@ release      commit      run and its commit              configurations         
 1.1          c14f127     release-2 at eee10d5            as 1.0, and ``dde_173``            30, 31, 31          signoff-7 4 h 30 min
 1.2          833a920     release-3 at b75bf5d            as 1.1                             30, 31, 31          1 h 53 min
 1.3          6e66555     release-4 at b679b06            as 1.2, and ``dde6``               30, 31, 31, 30      2 h 45 min
+1.4          c69e7b0     release-5 at 16b136a            as 1.3, and ``dde_lp`` (FAIL)      30, 31, 31, 30, 30  2 h 21 min
 ===========  ==========  ==============================  =================================  ==================  ==============================
 
 Every release run is ``make signoff SIGNOFF_FLAGS=--release`` on the
 commit named in the table, and the release commit adds records and
-documents to it. As of release 1.3, the make builds everything to GDS, runs
-the project's checks and the full sign-off of ``dde``, the ECO and grade
-rounds with their reports, self-test and equivalence checks and the
-hand-off views of the three 8-lane revisions, then the full sign-off of
-``dde_eco`` and of ``dde_173`` and the check of the three revisions' views,
-and last the checks, views, full sign-off and views check of ``dde6``, one
-after the other. Only SIGNOFF PASS passes. ``SIGNOFF_FLAGS=--record`` or
+documents to it. As of release 1.4, the make builds everything to GDS, runs
+the project's checks and the full sign-off of ``dde``, the ECO, grade and
+power rounds with their reports, self-tests and equivalence checks, the
+workload's activity run and the hand-off views of the four 8-lane
+revisions, then the full sign-off of ``dde_eco`` and of ``dde_173`` and the
+check of their views and the base's, then the checks, views, full sign-off
+and views check of ``dde6``, and last the full sign-off of ``dde_lp`` and
+the check of its views, one after the other. Only SIGNOFF PASS passes, so
+the make fails while the power goal of ``dde_lp`` is open. ``SIGNOFF_FLAGS=--record`` or
 ``--release`` is passed to every run, and each run uses 8 cores
 (``SIGNOFF_JOBS``).
 
@@ -121,8 +124,30 @@ dde6-signoff-3.
 Release 1.4
 ~~~~~~~~~~~
 
-Release 1.4 will hold the power-recovery revision ``dde_lp`` and is not yet
-made.
+Release 1.4 holds the four configurations of release 1.3 and adds the
+power-recovery revision ``dde_lp`` (Power revision ``dde_lp``, below),
+which is not signed off: it misses its power goal, and the miss is listed
+in ``signoff/pending``. The release also cuts the README to a short one and
+moves the release history and the configurations' narratives to this
+document. The RTL, constraints, flow and layouts of the four released
+configurations are those of release 1.3.
+
+The release is commit c69e7b0, which records run release-5 and adds to
+commit 16b136a only records, documents and the power round's setup trace
+(``make lp-trace``, run trace-lp-1), a diagnostic that no build or check
+uses. There, one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout beside the locked limits rebuilt both levels and gave SIGNOFF PASS
+under the release bars for ``dde`` (30 checks), ``dde_eco`` (31),
+``dde_173`` (31) and ``dde6`` (30, its outline goal met). ``dde_lp`` passed
+30 checks and failed on its listed power goal alone (252.51 mW against at
+most 247.0), so the make exited with status 2 after the views check of
+``dde_lp``. Every project check of ``make signoff``, the three rounds'
+reports, the self-tests, the three rounds' equivalence checks and the views
+of all five configurations, each checked against its layout and sign-off
+run, passed (run release-5, ``runs/release_5.rst``, 2 h 21 min). The 8-lane
+netlist, the three released 8-lane DEFs and GDS and ``dde6``'s netlist, DEF
+and GDS equal release 1.3's, and ``dde_lp``'s DEF, netlist and GDS equal
+those of so-lp-2.
 
 Configurations
 --------------
@@ -265,11 +290,13 @@ take 84% of the base's 253.0 mW and are frozen. Downsizing every
 combinational cell that has a smaller size would save about 0.85 mW, so the
 ECO limits cannot reach the target. Three attempts (activity-ranked
 downsizing, the router's slack-driven power recovery, and downsizing with
-buffer removal) saved 0.72 to 0.79 mW before routing, and the round keeps
-the first. It downsized 3,389 cells (2.766% of the instances, -0.625% of the
-cell area), is EQUIVALENT to the frozen RTL and routes clean
-(``runs/eco_lp_1.rst``). Its miss of the power goal is listed in
-``signoff/pending``, so ``dde_lp`` is not signed off.
+buffer removal) saved 0.50 to 0.71 mW before routing by the router's
+figures, and the round keeps the first. It downsized 2,710 cells (2.212% of
+the instances, -0.489% of the cell area), is EQUIVALENT to the frozen RTL,
+routes clean and keeps +0.143 ns of setup and +0.091 ns of hold
+(``runs/eco_lp_1.rst``). Sign-off reads 252.51 mW (so-lp-2, and again in
+release-5). Its miss of the power goal is listed in ``signoff/pending``, so
+``dde_lp`` is not signed off; every other check of its sign-off passes.
 
 Derivative ``dde6`` at 6 lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,8 +411,9 @@ and rebuilt the round's DEF and netlist equal to those of so-lp-2.
 Open items
 ----------
 
-``signoff/pending`` lists the power goal of ``dde_lp``, and every released configuration passed
-sign-off under the release bars. These items are open.
+``signoff/pending`` lists the power goal of ``dde_lp``, and every other
+configuration passed sign-off under the release bars (release-5). These
+items are open.
 
 - ``dde_lp`` misses its power goal. Sign-off reads 252.509 mW on the
   workload at 6.430 ns (so-lp-2) against at most 247.0 mW, 0.458 mW below

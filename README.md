@@ -10,7 +10,7 @@ block is one flat level with twelve 256x48 SRAM macros, signed off at
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: release 1.3 is commit 6e66555, which records run release-4. The power revision `dde_lp` (commit a5fd994, runs eco-lp-1 and so-lp-2) is not signed off: it misses its power goal of 247.0 mW with 252.5 mW, which the ECO limits cannot reach, and it is not in a release yet.**
+**Status: release 1.4 is commit c69e7b0, which records run release-5, a clean checkout of commit 16b136a. There `dde`, `dde_eco`, `dde_173` and `dde6` gave SIGNOFF PASS under the release bars, with layouts equal to release 1.3's. The power revision `dde_lp` is not signed off: it misses its power goal of 247.0 mW with 252.5 mW, which the ECO limits cannot reach. Every other check of its sign-off passes (release-5, so-lp-2).**
 
 ## Targets and results
 
@@ -28,17 +28,18 @@ every combinational cell that can be would save under 1 mW
 
 Each figure names its run, and [runs/table.rst](runs/table.rst) gives the
 commit of every run. The base's layout is that of route-12 (commit dfd552a),
-which every later commit rebuilds unchanged. Run release-4, a clean
-checkout of commit b679b06, rebuilt all four released layouts and gave
-every figure again in every digit. The figures of `dde_lp` come from commit
-a5fd994. Timing is at the slow corner with OCV, hold at the fast corner.
+which every later commit rebuilds unchanged. Run release-5, a clean
+checkout of commit 16b136a, rebuilt all five layouts and gave every figure
+again in every digit. The figures of `dde_lp` come from commit a5fd994
+(so-lp-2), which builds the same round. Timing is at the slow corner with
+OCV, hold at the fast corner.
 
 | target | specification | `dde` | `dde_eco` | `dde_173` | `dde6` | `dde_lp` |
 |---|---|---|---|---|---|---|
 | pixel clock, setup / hold | 155.5 MHz (6.430 ns), `dde_eco` 161.9 MHz (6.176 ns), `dde_173` 172.8 MHz (5.787 ns) | +0.595 / +0.091 ns (signoff-5) | +0.341 / +0.091 ns (signoff-5) | +0.042 / +0.091 ns (signoff-6) | +0.719 / +0.088 ns (dde6-signoff-1) | +0.143 / +0.091 ns (so-lp-2) |
 | register clock | 25 MHz, asynchronous | met in both modes (signoff-5) | same (signoff-5) | same (signoff-6) | same (dde6-signoff-1) | same (so-lp-2) |
 | scan shift, setup / hold | 25 MHz | +2.114 / +0.091 ns, 17 chains shifted on the routed netlist (signoff-5) | same (signoff-5) | +2.115 / +0.091 ns (signoff-6), chains frozen | +2.641 / +0.089 ns, 14 chains shifted (dde6-signoff-1) | +2.117 / +0.091 ns (so-lp-2), chains frozen |
-| sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5, signoff-7), 30 under the release bars (release-1 to release-4) | PASS, 30 checks (signoff-7), 31 under the release bars (release-1 to release-4) | PASS, 30 checks (signoff-6, signoff-7), 31 under the release bars (release-2 to release-4) | PASS, 30 checks (dde6-signoff-3), 30 under the release bars with the outline goal met (release-4) | OPEN: every check but the power goal passes (so-lp-2); the goal is missed and listed in `signoff/pending` |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5, signoff-7), 30 under the release bars (release-1 to release-5) | PASS, 30 checks (signoff-7), 31 under the release bars (release-1 to release-5) | PASS, 30 checks (signoff-6, signoff-7), 31 under the release bars (release-2 to release-5) | PASS, 30 checks (dde6-signoff-3), 30 under the release bars with the outline goal met (release-4, release-5) | FAIL on the power goal alone, listed in `signoff/pending`: 29 checks pass (so-lp-2), 30 under the release bars (release-5) |
 | throughput | 1 pixel per lane per cycle | 1.0 (signoff-5) | same (signoff-5) | same (signoff-6) | same (dde6-signoff-1) | same (so-lp-2) |
 | latency | at most 15 cycles | 14 (signoff-5) | same (signoff-5) | same (signoff-6) | same (dde6-signoff-1) | same (so-lp-2) |
 | bench | self-checking, mutants, coverage, resets at their minimum | 12 runs pass, lines and branches 100%, mutants 96.7% and 95% of control (signoff-5), 43 runs at 6.430, 6.176 and 5.787 ns and 5 to 8 lanes with every reset at its minimum or longer (bench-1) | same (signoff-5, bench-1) | same bench and RTL (signoff-6, bench-1) | 12 runs pass at 6 lanes, lines and branches 100%, mutants 96.667% and 90% (dde6-signoff-2), survivors proved equivalent (formal-6) | same bench and RTL (so-lp-2) |
@@ -50,7 +51,7 @@ a5fd994. Timing is at the slow corner with OCV, hold at the fast corner.
 | power on the workload, typical corner, no glitch power | not set (`dde_lp` at most 247.0 mW) | 253.0 mW at 6.430 ns (signoff-5) | 263.3 mW at 6.176 ns (signoff-5p) | 280.8 mW at 5.787 ns (signoff-6) | 201.8 mW at 6.430 ns (dde6-signoff-1) | 252.5 mW at 6.430 ns against at most 247.0 mW, missed (so-lp-2, eco-lp-1) |
 | static IR drop, VDD / VSS | 3% per rail | 0.248% / 0.275% (signoff-5) | 0.258% / 0.287% (signoff-5p) | 0.276% / 0.306% (signoff-6) | 0.163% / 0.149% (dde6-signoff-1) | 0.248% / 0.275% (so-lp-2) |
 | ECO limits | 4% of instances, 2% of cell area | no ECO | 0 cells touched, +0.0% area (eco-1) | 74 touched over both rounds (0.060%), +0.014% area (eco-173-1) | no ECO | 2,710 touched (2.212%), -0.489% area (eco-lp-1) |
-| views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode | in `build/handoff/base`, checked against the routed DEF and sign-off's port slacks (release-4) | same, in `build/handoff/eco` (release-4) | same, in `build/handoff/dde_173` (release-4) | same, in `build/handoff/dde6` (release-4) | same, in `build/handoff/dde_lp` (so-lp-2) |
+| views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode | in `build/handoff/base`, checked against the routed DEF and sign-off's port slacks (release-5) | same, in `build/handoff/eco` (release-5) | same, in `build/handoff/dde_173` (release-5) | same, in `build/handoff/dde6` (release-5) | same, in `build/handoff/dde_lp` (so-lp-2, release-5) |
 
 There is one level, so flat timing across a hierarchy does not apply. The
 releases, the ECO rounds and the story of each configuration are in
@@ -99,16 +100,16 @@ the repository.
 
 ## Open items
 
-Closed: `dde`, `dde_eco`, `dde_173` and `dde6` are signed off.
+Closed: `dde`, `dde_eco`, `dde_173` and `dde6` are signed off, and release 1.4 (run release-5) rebuilt all five configurations from a clean checkout.
 `signoff/pending` lists one miss, the power goal of `dde_lp`. The full text
 of each item below is in doc/releases.rst (Open items, Known weaknesses).
 
 Open:
 
-- `dde_lp` misses its power goal: 252.5 mW against at most 247.0 mW after three attempts, since the ECO limits leave only the combinational cells, 16% of the power (`runs/eco_lp_1.rst`). Every other check of its sign-off passes (so-lp-2), and it waits for release 1.4.
+- `dde_lp` misses its power goal: 252.5 mW against at most 247.0 mW after three attempts, since the ECO limits leave only the combinational cells, 16% of the power (`runs/eco_lp_1.rst`). Every other check of its sign-off passes (so-lp-2), and release-5 gave the same figures under the release bars.
 - The router's slack-driven power recovery saved 0.22 mW more than the round after routing (attempt 2), without ranking by activity, and was not signed off (`runs/eco_lp_1.rst`).
 - The routed round keeps 0.057 ns less setup slack than the margin it held before routing: rerouted nets of downsized cells came out with more wire (`make lp-trace`, `runs/eco_lp_1.rst`).
-- The release runs leave the kit's extra DRC rules out. The full deck ran with no marker on the three 8-lane layouts in signoff-7 (`runs/signoff_7.rst`) and on `dde6` after release-4 (`runs/release_4.rst`).
+- The release runs leave the kit's extra DRC rules out. The full deck ran with no marker on the three 8-lane layouts in signoff-7 (`runs/signoff_7.rst`), on `dde6` after release-4 (`runs/release_4.rst`) and on `dde_lp` in so-lp-2 (`runs/eco_lp_1.rst`).
 - Global routing of the base ends with one gcell edge one track over the adjusted capacity, with free tracks left (`runs/route_3.rst`).
 - The grade's round 1 logged 77 resizings against 74 resized cells, and the cells resized twice were not traced (`runs/eco_173_1.rst`).
 
