@@ -406,7 +406,10 @@ clean clones of commits e6b057d, 459571a and cd3402c, each with an empty
 HOME. The last ran while a DRC run used 8 of the machine's cores. With the
 power round added, CI took 29 min 31 s on a clean clone of commit a5fd994
 with an empty HOME, while a sign-off run of ``dde_lp`` used up to 4 cores,
-and rebuilt the round's DEF and netlist equal to those of so-lp-2.
+and rebuilt the round's DEF and netlist equal to those of so-lp-2. After
+release-5 it took 31 min 13 s on a clean clone of commit 96bddf0 with an
+empty HOME on an otherwise idle machine, and again rebuilt the round's DEF
+equal to so-lp-2's.
 
 Open items
 ----------
