@@ -81,7 +81,7 @@ eco-report-selftest: eco
 
 $(BUILD_DIR)/eco_equivalence.stamp: $(ECO_LAST).stamp FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/eco_equivalence.log $(ECO_LAST)/$(TOP).v $(RTL_LIST) $(RTL_FILES) tools/eco.mk \
-		$(EQUIV_JOB) scripts/remove_port.py -- '$(call eco_equiv_command,$(ECO_LAST)/$(TOP).v,eqcheck_eco)'
+		$(EQUIV_JOB) scripts/remove_port.py -- '$(call eco_equiv_command,$(ECO_LAST)/$(TOP).v,equivalence_eco)'
 	@tail -1 $(BUILD_DIR)/eco_equivalence.log
 
 # The 172.8 MHz grade: its rounds continue from the ECO revision's last round, and its report counts round 1
@@ -133,7 +133,7 @@ $(GRADE_DIR)/report.stamp: eco grade FORCE
 
 $(BUILD_DIR)/grade_equivalence.stamp: $(GRADE_LAST).stamp FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/grade_equivalence.log $(GRADE_LAST)/$(TOP).v $(RTL_LIST) $(RTL_FILES) tools/eco.mk \
-		$(EQUIV_JOB) scripts/remove_port.py -- '$(call eco_equiv_command,$(GRADE_LAST)/$(TOP).v,eqcheck_173)'
+		$(EQUIV_JOB) scripts/remove_port.py -- '$(call eco_equiv_command,$(GRADE_LAST)/$(TOP).v,equivalence_173)'
 	@tail -1 $(BUILD_DIR)/grade_equivalence.log
 
 # The power-recovery revision dde_lp: one round on the routed base at the base's period, its cells chosen by
@@ -207,7 +207,7 @@ lp-report-selftest: lp
 
 $(BUILD_DIR)/lp_equivalence.stamp: $(LP_LAST).stamp FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/lp_equivalence.log $(LP_LAST)/$(TOP).v $(RTL_LIST) $(RTL_FILES) tools/eco.mk \
-		$(EQUIV_JOB) scripts/remove_port.py -- '$(call eco_equiv_command,$(LP_LAST)/$(TOP).v,eqcheck_lp)'
+		$(EQUIV_JOB) scripts/remove_port.py -- '$(call eco_equiv_command,$(LP_LAST)/$(TOP).v,equivalence_lp)'
 	@tail -1 $(BUILD_DIR)/lp_equivalence.log
 
 # Where the base's power goes by sign-off's own power figures, after its sign-off run
