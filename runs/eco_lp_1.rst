@@ -180,13 +180,13 @@ routed base given the round's 2,710 masters and the base's parasitics.
   lost between 0.005 and 0.061 ns, and one gained 0.012 ns.
 - Over the whole design, at the slow corner, against the base:
 
-  ============================  ======  =========  =====================  =====================
-  nets                          count   changed    more wire              less wire
-                                        over 5%
-  ============================  ======  =========  =====================  =====================
-  on the 2,710 resized cells    6,771   4,607      2,836 (+2.461 pF)      1,771 (-1.007 pF)
-  all other nets                116,675 3,810      2,486 (+1.568 pF)      1,324 (-0.736 pF)
-  ============================  ======  =========  =====================  =====================
+  ============================  =======  =========  =====================  =====================
+  nets                          count    changed    more wire              less wire
+                                         over 5%
+  ============================  =======  =========  =====================  =====================
+  on the 2,710 resized cells    6,771    4,607      2,836 (+2.461 pF)      1,771 (-1.007 pF)
+  all other nets                116,675  3,810      2,486 (+1.568 pF)      1,324 (-0.736 pF)
+  ============================  =======  =========  =====================  =====================
 
   The rerouted nets came out longer on balance, and the router also moved
   3,810 nets that no resized cell touches to make room, so the loss is
