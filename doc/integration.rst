@@ -37,7 +37,9 @@ The 6-lane derivative ``dde6`` ships beside them as a block of its own
 
 A faster revision also serves every slower sensor. Its power at the lower
 clock is lower than the figure that it is signed off with, since that is
-taken on the workload at its own period.
+taken on the workload at its own period. ``clk_pix`` may run at
+any period from 5.787 ns to 40 ns. The bounds in ns and the 160 ns pixel
+reset hold over that range.
 
 Each folder holds the same set of views:
 

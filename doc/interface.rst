@@ -91,13 +91,13 @@ and reserved bits read as zero.
 Register map
 ------------
 
-=======  ============  ======  ============  ========================================
+=======  ============  ======  ============  =================================================
 address  name          access  reset         contents
-=======  ============  ======  ============  ========================================
+=======  ============  ======  ============  =================================================
 0x00     ID            RO      0xDDE000nn    block code, ``nn`` = LANES
 0x01     CTRL          WO      0             bit 0 APPLY, bit 1 LOAD_OFFSETS
 0x02     STATUS        RO/W1C  0             see below
-0x04     THRESH        RW      0x01000100    bits 11:0 BRIGHT, bits 27:16 DARK
+0x04     THRESH        RW      0x01000100    bits 11:0 BRIGHT, bits 27:16 DARK, both unsigned
 0x05     GAIN          RW      0             bits 7:0 MX, 11:8 EX, 23:16 MY, 27:24 EY
 0x06     INIT_L        RW      0             bits 15:0 x, 31:16 y, left initial offsets
 0x07     INIT_R        RW      0             bits 15:0 x, 31:16 y, right initial offsets
@@ -105,7 +105,7 @@ address  name          access  reset         contents
 0x10     DRIFT_L       RO      0             bits 15:0 x, 31:16 y, left offsets
 0x11     DRIFT_R       RO      0             bits 15:0 x, 31:16 y, right offsets
 0x12     DRIFT_COUNT   RO      0             bits 15:0 count of line snapshots
-=======  ============  ======  ============  ========================================
+=======  ============  ======  ============  =================================================
 
 Offsets are 16-bit signed in units of 1/16384 pixel. The gain of an axis
 is ``M / 2^(E + 12)`` (specification, drift tracker). CTRL reads as zero.
@@ -125,7 +125,10 @@ bit    name            access  meaning
 11     LONG_LINE       W1C     long line seen
 12     GAP             W1C     gap in a line seen
 13     SHORT_BLANK     W1C     blanking under 32 cycles seen
-15     PIX_RESET       W1C     the pixel domain has been in reset
+15     PIX_RESET       W1C     set in every cycle in which the register domain
+                               sees ``rst_pix_n`` low (through its two-stage
+                               synchronizer), so a clear during the reset does
+                               not last
 =====  ==============  ======  ===========================================
 
 Writing 1 to a W1C bit clears it. A bit that is set again in the same cycle
@@ -153,6 +156,8 @@ apply the set:
 APPLY_PENDING is high from the acknowledge of the apply write until the set
 has been applied at a slot or dropped by a pixel reset, and for up to 4
 ``clk_reg`` cycles (160 ns) after that. LOAD_PENDING follows the same rule.
+The order in which APPLY_PENDING falls and DRIFT_COUNT counts the slot that
+applied the set is free.
 
 A set is staged at most 640 ns (16 ``clk_reg`` cycles) after the
 acknowledge of its apply write, the wait for a transfer in progress
@@ -199,7 +204,9 @@ Resets
 
 Both resets are asynchronous inputs. Each is synchronized in assertion and
 release by two stages of its own clock. Both clocks must run while either
-reset is low.
+reset is low. Either clock may stop while both resets are high. The register
+port keeps working without ``clk_pix``, and a crossing waits for the stopped
+clock, so its bounds in ns count from the restart.
 
 This section is where the minimum reset lengths are stated. The
 specification cites it (Mandolino-DDE specification, Clocks, resets and
@@ -213,6 +220,9 @@ rst_pix_n   160 ns, which is 4 ``clk_reg`` cycles, and 25, 26 and 28
             ``clk_pix`` cycles at 6.430, 6.176 and 5.787 ns
 ==========  ==========================================================
 
+``clk_pix`` may run at any period from 5.787 ns to 40 ns. The bounds in ns
+and the 160 ns pixel reset hold over that range.
+
 The pixel reset must cover 4 ``clk_reg`` cycles because the register domain
 samples it for STATUS.PIX_RESET, and because a drift transfer that it cuts
 must end on the register side before the pixel side may load its next
@@ -224,8 +234,9 @@ reset               the domain's own state                             what the 
 rst_pix_n alone     pipeline cleared, ``diff_valid`` low, offsets      the register port keeps working; STATUS.PIX_RESET
                     zero, active set at the defaults, staged set       is set; drift registers keep the last snapshot;
                     dropped, stored-line count 0, write pointer 0;     a pending apply stays pending and is sent once the
-                    writes start at the first start-of-line after the  pixel domain leaves reset
-                    release
+                    writes start at the first start-of-line after the  pixel domain leaves reset; a stream error that the
+                    release                                            pixel domain has not yet sent when the reset
+                                                                       asserts may be lost
 rst_reg_n alone     registers at their reset values, nothing pending,  the pixel pipeline keeps running with its active
                     STATUS zero, drift registers read zero until the   and staged sets; its snapshots wait while the
                     first snapshot after the release                   register domain is in reset
@@ -248,7 +259,9 @@ A set that was staged before a register reset still applies at the next
 slot, although APPLY_PENDING reads 0 after the reset. An apply acknowledged
 while a falling ``rst_reg_n`` is still in its synchronizer may be staged
 whole or dropped. Either way APPLY_PENDING and LOAD_PENDING read 0 after
-the release until the next apply write is acknowledged. An access whose
+the release until the next apply write is acknowledged. After that apply,
+LOAD_PENDING also shows a load-offsets bit that a set staged before the
+reset still carries, until a slot uses it. An access whose
 request is still held when ``rst_reg_n`` releases is served again after
 the release, so a host that resets the register domain in mid-access must
 drop ``reg_req`` first if the access must not repeat. After a pixel

@@ -32,7 +32,9 @@ Line structure
 
 A line is 256 consecutive valid beats followed by at least 32 idle cycles,
 so a line period is at least 288 ``clk_pix`` cycles. The start-of-line input
-(``*_sol``) is high on the first beat of a line. The line timing is taken
+(``*_sol``) is high on the first beat of a line. A start-of-line input is
+ignored while its valid is low, but reference misalign compares
+``ref_l_sol`` and ``ref_r_sol`` in every cycle. The line timing is taken
 from the left reference stream. The right reference must be cycle-aligned
 with it. The test stream runs one line behind the references: test line
 ``m`` arrives together with reference line ``m + 1``. A compared scan of N
@@ -62,30 +64,35 @@ Stream errors
 
 Each error sets its own sticky bit in ``STATUS`` (interface document).
 
-===================  =====================================================  ==================
+===================  =====================================================  ===========================
 error                condition                                              breaks the line
-===================  =====================================================  ==================
-early start-of-line  ``ref_l_sol`` before the 256th beat                    yes
+===================  =====================================================  ===========================
+early start-of-line  ``ref_l_sol`` before the 256th beat                    yes, the line before it (the
+                                                                            new line is stored at its
+                                                                            end)
 long line            a valid beat without start-of-line after the 256th     yes
 gap                  ``ref_l_valid`` low after start-of-line, before the    yes
                      256th beat
 reference misalign   ``ref_r_valid`` or ``ref_r_sol`` differs from the      yes, inside a line
                      left reference's in any cycle
-short blanking       start-of-line after fewer than 32 idle cycles          yes
-                     following the 256th beat
+short blanking       start-of-line fewer than 32 cycles after the 256th     yes, the line that it starts
+                     beat (an ignored long-line beat counts as idle)
 test misalign        ``test_valid`` high while ``ref_l_valid`` is low, or   no
                      ``test_sol`` differs from ``ref_l_sol`` on a beat
                      where both streams are valid
-===================  =====================================================  ==================
+===================  =====================================================  ===========================
 
 A line that breaks is not stored, the stored-line count restarts at 0, and
 the tracker update of the line is skipped. The count restarts before the
 start-of-line that breaks a line is sampled, so a line begun by an early
 start-of-line or after a short blanking is not primed. A reference misalign
-outside a line sets its status bit and nothing else. A test misalign does
+outside a line sets its status bit and nothing else. A misalign on the
+start-of-line beat or on the 256th beat is inside the line. A test misalign does
 not keep a line from being stored. After a gap or a reference
 misalign the rest of the line is ignored until the next start-of-line (no
-writes, no compares). An early start-of-line starts the next line at once.
+writes, compares or slot, and no early start-of-line, long-line, gap or
+short-blanking error). REF_MISALIGN and TEST_MISALIGN are still reported.
+An early start-of-line starts the next line at once.
 A long-line beat is ignored. A test misalign beat with no reference beat is
 ignored, and otherwise the reference column count is used.
 
