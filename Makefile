@@ -134,7 +134,7 @@ $(FLOW_DIR)/extract.stamp: $(FLOW_DIR)/route.stamp FORCE
 
 $(FLOW_DIR)/route_report.stamp: $(FLOW_DIR)/extract.stamp FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/route_report.log $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/parasitics/slow.spef \
-		$(FLOW_DIR)/parasitics/fast.spef flow/route_report.tcl $(LAYOUT_SCRIPTS) \
+		$(FLOW_DIR)/parasitics/fast.spef flow/route_report.tcl flow/unconstrained.tcl $(LAYOUT_SCRIPTS) \
 		$(CONSTRAINTS) scripts/clock_report.tcl scripts/scan_chains.tcl doc/plan.rst \
 		-- '$(call stage_command,route_report) && env MODE=shift $(call stage_command,route_report) \
 		&& $(call script_command,7_route,scripts/scan_chains.tcl) && $(call script_command,7_route,scripts/clock_report.tcl)'
@@ -306,8 +306,16 @@ check-route-selftest: $(FLOW_DIR)/route_report.stamp
 		>$(FLOW_DIR)/selftest/check_route_missing.log 2>&1; then \
 		echo "check-route-selftest: a summary without the shift figures passed" >&2; exit 1; fi
 	@grep -q 'is missing from the reports' $(FLOW_DIR)/selftest/check_route_missing.log
+	tclsh tests/cases/check_route/unconstrained_words.tcl
+	env ROUTE_REPORT_DIR=$(FLOW_DIR)/selftest/unconstrained ROUTE_REPORT_SDC=tests/cases/check_route/one_unconstrained.sdc \
+		$(call stage_command,route_report) >$(FLOW_DIR)/selftest/unconstrained.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/selftest/unconstrained.log; exit 1; }
+	@if python3 scripts/check_route.py --pending signoff/pending $(FLOW_DIR)/selftest/unconstrained/route_summary.rpt \
+		$(FLOW_DIR)/reports/route_summary_shift.rpt >$(FLOW_DIR)/selftest/check_route_unconstrained.log 2>&1; then \
+		echo "check-route-selftest: one unconstrained endpoint passed" >&2; exit 1; fi
+	@grep 'FAIL unconstrained endpoints in func: 1' $(FLOW_DIR)/selftest/check_route_unconstrained.log
 	python3 scripts/check_route.py --pending signoff/pending $(ROUTE_SUMMARIES)
-	@echo "check-route-selftest: 2 bad cases failed, the routed design passed"
+	@echo "check-route-selftest: 3 bad cases and 2 unreadable texts failed, the routed design passed"
 
 # Full sign-off of every revision with the project's own checks. The routed reports hold the clock report and
 # the count of instances on paths failing at the ECO period. Only SIGNOFF PASS passes: an open item fails too.

@@ -1,10 +1,11 @@
 # dde routed reports
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] unconstrained.tcl]
 
 load_stage 7_route
 set block [ord::get_db_block]
-set report_dir $build_dir/reports
+set report_dir [expr {[info exists ::env(ROUTE_REPORT_DIR)] ? $::env(ROUTE_REPORT_DIR) : "$build_dir/reports"}]
 file mkdir $report_dir
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
@@ -40,6 +41,10 @@ proc get_cells {args} { count_unmatched sdc_get_cells {*}$args }
 proc get_nets {args} { count_unmatched sdc_get_nets {*}$args }
 proc get_clocks {args} { count_unmatched sdc_get_clocks {*}$args }
 read_constraints $flow_clk_pix_period $mode
+# Add the constraints of a self-test
+if {[info exists ::env(ROUTE_REPORT_SDC)]} {
+    read_sdc $::env(ROUTE_REPORT_SDC)
+}
 foreach name {ports pins cells nets clocks} {
     rename get_$name {}
     rename sdc_get_$name get_$name
@@ -53,8 +58,10 @@ read_corner_parasitics $build_dir/parasitics
 # Count endpoints that no constraint reaches
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
 puts $text
-set unconstrained 0
-regexp {There are ([0-9]+) unconstrained endpoints} $text -> unconstrained
+if {[catch {unconstrained_count $text} unconstrained]} {
+    puts stderr "route_report: $unconstrained"
+    exit 1
+}
 note unconstrained_endpoints $unconstrained
 
 # Time setup at the slow corner and hold at the fast one, at the base period
@@ -157,7 +164,7 @@ note unrouted_nets $unrouted
 
 # Count the router's violations, and antennas by the technology LEF's rules
 set violations 0
-set handle [open $report_dir/route_drc.rpt r]
+set handle [open $build_dir/reports/route_drc.rpt r]
 foreach line [split [read $handle] \n] {
     if {[string match "violation type:*" [string trim $line]]} { incr violations }
 }
