@@ -23,10 +23,24 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 puts [format "place: utilization at the start %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
     [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 
+# Keep buffers off the nets between synchronizer stages
+# The timing repair inside global placement can cut a long one, which eats the resolution time and hides
+# the second stage from the scan stitch.
+set synchronizer_nets {}
+foreach inst [$block getInsts] {
+    if {![is_first_stage $inst] || [$inst findITerm Q] eq "NULL"} continue
+    set net [[$inst findITerm Q] getNet]
+    if {$net ne "NULL"} { lappend synchronizer_nets $net }
+}
+foreach net $synchronizer_nets { $net setDoNotTouch 1 }
+
 global_placement -timing_driven -density $place_density
 
 # Stitch the scan chains by the global placement, then let repair buffer them and the scan enable
+# The stitch moves scan inputs on the synchronizer nets, so their hold is lifted meanwhile.
+foreach net $synchronizer_nets { $net setDoNotTouch 0 }
 source [file join [file dirname [info script]] scan_stitch.tcl]
+foreach net $synchronizer_nets { $net setDoNotTouch 1 }
 
 # Put a buffer on every port, also where the logic stands next to its pin
 buffer_ports -inputs -outputs
