@@ -21,14 +21,19 @@ set core [$block getCoreArea]
 set rows [macro_row_boxes]
 set root_x [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2}]
 set root_y [expr {[lindex [dict get $rows C] 3] + $pin_keepout + $channel_rows * $row_height + 2 * $row_height}]
-insert_buffer -buffer_cell $clock_root_cell -net clk_pix -location [list $root_x $root_y] \
-    -buffer_name clk_pix_root -net_name clk_pix_root
+set root [insert_buffer -buffer_cell $clock_root_cell -net clk_pix -location [list $root_x $root_y] \
+    -buffer_name clk_pix_root -net_name clk_pix_root]
+
+# Keep the root whole through the tree build
+# A copy of the root would carry part of the registers past the delay buffers that set the macro advance.
+set_dont_touch $root
 
 # Build both trees, the leaves within IHP's fanout limit of 8
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_cell -sink_clustering_size $clock_cluster_size \
     -max_skew $clock_max_skew
 file mkdir $build_dir/reports
 report_cts -out_file $build_dir/reports/cts.rpt
+unset_dont_touch $root
 set root_net ""
 foreach inst [$block getInsts] {
     if {[string match clk_pix_root* [$inst getName]]} { set root_net [[$inst findITerm A] getNet] }

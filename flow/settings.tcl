@@ -122,9 +122,10 @@ set clock_root_cell sg13g2_buf_16
 set clock_cluster_size 8
 set clock_max_skew 0.1
 # The clock stage aims the SRAM lead below the middle of the specification's 0.70 to 0.90 ns, because the
-# routed lead came out 0.04 to 0.10 ns over the stage's estimate
-set macro_clock_advance 0.76
-set macro_clock_tolerance 0.04
+# routed lead came out 0.04 to 0.10 ns over the stage's estimate. The window is wider than the step of one
+# delay buffer (about 0.094 ns at the slow corner), so that the stage can't step across it and back.
+set macro_clock_advance 0.75
+set macro_clock_tolerance 0.05
 set macro_clock_cell sg13g2_buf_8
 set register_delay_cell sg13g2_buf_8
 
