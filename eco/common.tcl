@@ -17,6 +17,9 @@ set eco_report_paths 10
 set eco_wire_net_loads 4
 set eco_class_window 1.0
 set eco_macro_masters {RM_IHPSG13_1P_256x48_c2_bm_bist}
+# A drive-1 cell on a missing path that drives more wire than this (pF) gets a buffer beside it
+set eco_late_wire_cap 0.02
+set eco_late_wire_buffer sg13g2_buf_4
 
 # Read a routed database and time it at the ECO period on the parasitics extracted from its DEF
 proc read_eco_start {odb spef_dir} {
@@ -257,6 +260,33 @@ proc placement_snapshot {} {
         dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
     return $snapshot
+}
+
+# Put a buffer beside each drive-1 cell that drives a long wire on a path that misses setup, and give the count
+proc buffer_late_wires {} {
+    set corner [sta::find_scene slow]
+    set block [ord::get_db_block]
+    set drivers [dict create]
+    foreach path_end [worst_paths max slow 1000 0] {
+        foreach point [get_property $path_end points] {
+            set pin [$point pin]
+            if {![$pin is_driver] || [$pin is_top_level_port]} continue
+            set net [$pin net]
+            if {$net eq "NULL" || $net eq ""} continue
+            if {1e12 * [$net wire_capacitance $corner max] < $::eco_late_wire_cap} continue
+            set inst [$block findInst [get_full_name [$pin instance]]]
+            if {![string match *_1 [[$inst getMaster] getName]]} continue
+            dict set drivers [get_full_name $net] $inst
+        }
+    }
+    dict for {net inst} $drivers {
+        set box [$inst getBBox]
+        set location [list [microns [$box xMin]] [microns [$box yMin]]]
+        insert_buffer -buffer_cell $::eco_late_wire_buffer -net [get_nets $net] -location $location \
+            -buffer_name eco_wire_buffer -net_name eco_wire
+        puts "eco: buffered $net of [$inst getName] ([[$inst getMaster] getName])"
+    }
+    dict size $drivers
 }
 
 # Give the instances that are new, resized or moved since a snapshot

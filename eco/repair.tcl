@@ -49,6 +49,13 @@ set snapshot [placement_snapshot]
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_vt_swap
 step_done "setup repair"
+
+# Buffer the long wires of weak drivers on paths that still miss, then size again
+# Setup repair can leave a drive-1 cell that has no stronger size, such as xnor2, on a long net.
+if {[buffer_late_wires]} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_vt_swap
+    step_done "late wire buffers"
+}
 if {[llength [find_timing_paths -path_delay min -scenes fast -slack_max $eco_hold_margin]]} {
     repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap {*}$eco_hold_repair_options
     step_done "hold repair"
