@@ -56,7 +56,7 @@
    "+test=workload",
    "+test=drift +seed=1",
    "+test=drift +seed=2",
-   "+test=regs",
+   "+test=regs +then=drift_read",
    "+test=apply",
    "+test=resets",
    "+test=cdc_apply +reset_length=random",

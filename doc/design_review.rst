@@ -162,7 +162,7 @@ requirement was eased. The last column names the bench run
      - medium
      - Both resets are synchronized in assertion as well as release, so
        every load enable changes on a clock edge. Drift reads return zero
-       until the first snapshot after a register reset.
+       until the first slot snapshot after a register reset.
      - ``cdc``: resets in every cycle of both transfers.
    * - DR-10
      - Choosing the ``hi`` macro by width needs a generate block, which

@@ -118,7 +118,7 @@ bit    name            access  meaning
 =====  ==============  ======  ===========================================
 0      APPLY_PENDING   RO      an applied set has not yet reached a slot
 1      LOAD_PENDING    RO      a pending set carries the load-offsets bit
-2      PRIMED          RO      the last snapshot came from a primed line
+2      PRIMED          RO      the last slot snapshot came from a primed line
 8      REF_MISALIGN    W1C     reference misalign seen
 9      TEST_MISALIGN   W1C     test misalign seen
 10     EARLY_SOL       W1C     early start-of-line seen
@@ -195,7 +195,9 @@ and any stream errors seen since the last snapshot to the register domain.
 A snapshot starts at each update slot, and also whenever an error has been
 seen, provided the previous transfer has ended. A snapshot that starts at a
 slot carries the offsets after the slot's update and increments
-DRIFT_COUNT (modulo 2^16). The transfer takes at most about 8 ``clk_reg``
+DRIFT_COUNT (modulo 2^16). Only a snapshot that starts at a slot loads
+DRIFT_L, DRIFT_R and PRIMED. A snapshot sent for an error carries only the
+errors. The transfer takes at most about 8 ``clk_reg``
 cycles, far less than a line, so no slot snapshot is lost while the
 register domain runs.
 
@@ -239,7 +241,7 @@ rst_pix_n alone     pipeline cleared, ``diff_valid`` low, offsets      the regis
                                                                        asserts may be lost
 rst_reg_n alone     registers at their reset values, nothing pending,  the pixel pipeline keeps running with its active
                     STATUS zero, drift registers read zero until the   and staged sets; its snapshots wait while the
-                    first snapshot after the release                   register domain is in reset
+                    first slot snapshot after the release              register domain is in reset
 both                as above, each released by its own synchronizer    
 ==================  =================================================  ===================================================
 

@@ -53,7 +53,6 @@ package dde_model_pkg;
 
   typedef struct packed {
     longint      time_ps;
-    logic        slot;
     logic        primed;
     int          lx;
     int          ly;
@@ -178,8 +177,12 @@ package dde_model_pkg;
     int slots;
 
     // results
+    // Only a slot's snapshot loads the drift registers and PRIMED. An error's snapshot carries
+    // its events alone and a pixel reset leaves the drift registers as they were, so neither
+    // enters the history. The start of each pixel reset is kept, since it can cut a transfer.
     expect_t expected[$];
     snapshot_t history[$];
+    longint pixel_resets[$];
     longint event_first[EVENTS];
     longint event_last[EVENTS];
     longint maybe_last[EVENTS];
@@ -208,6 +211,7 @@ package dde_model_pkg;
       load_clear_ps = 0;
       events.delete();
       history.delete();
+      pixel_resets.delete();
       expected.delete();
       for (int r = 0; r < 2; r++)
         for (int row = 0; row < 3; row++)
@@ -252,6 +256,7 @@ package dde_model_pkg;
       other.slots = slots;
       other.expected = expected;
       other.history = history;
+      other.pixel_resets = pixel_resets;
       other.event_first = event_first;
       other.event_last = event_last;
       other.maybe_last = maybe_last;
@@ -512,7 +517,6 @@ package dde_model_pkg;
       slot_pending = 0;
       slots++;
       shot.time_ps = now_ps;
-      shot.slot = 1;
       shot.primed = slot_primed;
       shot.lx = offset[0][0];
       shot.ly = offset[0][1];
@@ -539,16 +543,14 @@ package dde_model_pkg;
       bit short_blank;
       if (in_reset_now) begin
         if (!in_reset) begin
-          snapshot_t shot;
           in_reset = 1;
           reset_assert_ps = now_ps;
           note_event(ERR_PIX_RESET, now_ps);
           if (staged_valid && staged_load && !load_pending()) load_clear_ps = now_ps;
           clear_pixel_domain(now_ps);
           if (events.size() == 0) pending_clear_ps = now_ps;
-          shot = '0;
-          shot.time_ps = now_ps;
-          push_history(shot);
+          pixel_resets.push_back(now_ps);
+          if (pixel_resets.size() > 64) void'(pixel_resets.pop_front());
         end
         return;
       end

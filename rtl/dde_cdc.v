@@ -328,6 +328,7 @@ module dde_cdc #(
     wire drift_clk;
 
     wire snap_capture = snap_req_sync & ~snap_ack_q;
+    wire slot_capture = snap_capture & snapshot_slot;
 
     dde_sync u_snap_req_sync (
         .clk   (clk_reg),
@@ -344,17 +345,19 @@ module dde_cdc #(
             drift_count <= 16'd0;
         end else begin
             snap_ack_q  <= snap_req_sync;
-            drift_valid <= drift_valid | snap_capture;
-            if (snap_capture & snapshot_slot) begin
+            drift_valid <= drift_valid | slot_capture;
+            if (slot_capture) begin
                 drift_count <= drift_count + 16'd1;
             end
         end
     end
 
-    // Copy the snapshot
+    // Copy the snapshot of a slot
+    // An error's snapshot carries only its events. Its offsets are not counted,
+    // so loading them would let DRIFT_L and DRIFT_R change under one DRIFT_COUNT.
     dde_clock_gate u_drift_gate (
         .clk     (clk_reg),
-        .enable  (snap_capture),
+        .enable  (slot_capture),
         .scan_en (scan_en),
         .gclk    (drift_clk)
     );

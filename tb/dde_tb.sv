@@ -97,23 +97,26 @@ package dde_check_pkg;
       return shot.rx == x && shot.ry == y;
     endfunction
 
+    // Whether a pixel reset began while the snapshot of history entry i may have been in transfer
+    function bit snapshot_cut(dde_model model, int i);
+      foreach (model.pixel_resets[j])
+        if (model.pixel_resets[j] > model.history[i].time_ps &&
+            model.pixel_resets[j] <= model.history[i].time_ps + SNAPSHOT_LAG_PS)
+          return 1;
+      return 0;
+    endfunction
+
     // First history entry whose offsets the register domain may still hold at t_ps
     function int history_start(dde_model model, longint t_ps);
       int start;
       longint limit_ps;
       start = 0;
       foreach (model.history[i])
-        if (model.history[i].slot && model.history[i].time_ps <= t_ps - SNAPSHOT_LAG_PS) start = i;
+        if (model.history[i].time_ps <= t_ps - SNAPSHOT_LAG_PS) start = i;
 
       // a pixel reset soon after a slot may have cut that snapshot, so the one before stays
       for (int i = start; i >= 0; i--) begin
-        bit cut;
-        cut = 0;
-        for (int j = i + 1; j < model.history.size(); j++)
-          if (!model.history[j].slot &&
-              model.history[j].time_ps <= model.history[i].time_ps + SNAPSHOT_LAG_PS)
-            cut = 1;
-        if (!cut || i == 0) begin
+        if (!snapshot_cut(model, i) || i == 0) begin
           start = i;
           break;
         end
@@ -132,21 +135,19 @@ package dde_check_pkg;
     // Whether the register domain may still read zero after its own reset
     function bit zero_allowed(dde_model model, longint t_ps);
       foreach (model.history[i])
-        if (model.history[i].slot && model.history[i].time_ps >= reg_reset_assert_ps &&
+        if (model.history[i].time_ps >= reg_reset_assert_ps &&
             model.history[i].time_ps <= t_ps - SNAPSHOT_LAG_PS)
           return 0;
       return 1;
     endfunction
 
+    // Whether it must still read zero: no slot's snapshot, not even one that started before
+    // the reset, can have reached it. Error snapshots load nothing, so they do not count.
     function bit zero_required(dde_model model, longint t_ps);
       longint from_ps;
       from_ps = reg_reset_assert_ps - SNAPSHOT_LAG_PS;
       foreach (model.history[i])
         if (model.history[i].time_ps >= from_ps && model.history[i].time_ps <= t_ps) return 0;
-      for (int i = 0; i < EVENTS; i++) begin
-        if (model.event_last[i] != NEVER && model.event_last[i] >= from_ps) return 0;
-        if (model.maybe_last[i] != NEVER && model.maybe_last[i] >= from_ps) return 0;
-      end
       return 1;
     endfunction
 
@@ -166,6 +167,22 @@ package dde_check_pkg;
         for (int i = history_start(model, t_ps); i < model.history.size(); i++)
           if (model.history[i].time_ps <= t_ps && snapshot_matches(model.history[i], r, x, y))
             return 1;
+      end
+      return 0;
+    endfunction
+
+    // PRIMED comes with the offsets of the same slot snapshot
+    function bit primed_allowed(bit value, longint t_ps);
+      foreach (candidates[c]) begin
+        dde_model model;
+        model = candidates[c];
+        if (zero_required(model, t_ps)) begin
+          if (!value) return 1;
+          continue;
+        end
+        if (!value && (zero_allowed(model, t_ps) || model.history.size() == 0)) return 1;
+        for (int i = history_start(model, t_ps); i < model.history.size(); i++)
+          if (model.history[i].time_ps <= t_ps && model.history[i].primed == value) return 1;
       end
       return 0;
     endfunction
@@ -191,8 +208,7 @@ package dde_check_pkg;
       count = 0;
       if (candidates.size() == 0) return 0;
       foreach (candidates[0].history[i])
-        if (candidates[0].history[i].slot && candidates[0].history[i].time_ps > from_ps &&
-            candidates[0].history[i].time_ps <= to_ps)
+        if (candidates[0].history[i].time_ps > from_ps && candidates[0].history[i].time_ps <= to_ps)
           count++;
       return count;
     endfunction
@@ -203,16 +219,9 @@ package dde_check_pkg;
       count = 0;
       if (candidates.size() == 0) return 0;
       foreach (candidates[0].history[i])
-        if (candidates[0].history[i].slot && candidates[0].history[i].time_ps > from_ps &&
-            candidates[0].history[i].time_ps <= to_ps) begin
-          bit cut;
-          cut = 0;
-          for (int j = i + 1; j < candidates[0].history.size(); j++)
-            if (!candidates[0].history[j].slot && candidates[0].history[j].time_ps <=
-                candidates[0].history[i].time_ps + SNAPSHOT_LAG_PS)
-              cut = 1;
-          if (!cut) count++;
-        end
+        if (candidates[0].history[i].time_ps > from_ps &&
+            candidates[0].history[i].time_ps <= to_ps && !snapshot_cut(candidates[0], i))
+          count++;
       return count;
     endfunction
 
@@ -240,8 +249,8 @@ package dde_check_pkg;
         if (i >= 0) begin
           snapshot_t shot;
           shot = candidates[0].history[i];
-          if (r == 0) text = {text, $sformatf(" %0d:(%0d,%0d)", shot.slot, shot.lx, shot.ly)};
-          else text = {text, $sformatf(" %0d:(%0d,%0d)", shot.slot, shot.rx, shot.ry)};
+          if (r == 0) text = {text, $sformatf(" %0d:(%0d,%0d)", shot.time_ps / 1000, shot.lx, shot.ly)};
+          else text = {text, $sformatf(" %0d:(%0d,%0d)", shot.time_ps / 1000, shot.rx, shot.ry)};
         end
       return text;
     endfunction
@@ -277,6 +286,9 @@ package dde_check_pkg;
       if (!apply_ok) fail($sformatf("STATUS.APPLY_PENDING is %0d (STATUS %h)", value[0], value));
       if (!load_ok) fail($sformatf("STATUS.LOAD_PENDING is %0d (STATUS %h)", value[1], value));
       if (expect_primed && !value[2]) fail($sformatf("STATUS.PRIMED clear (STATUS %h)", value));
+      if (!primed_allowed(value[2], t_ps))
+        fail($sformatf("STATUS.PRIMED is %0d, from no slot snapshot of the model (STATUS %h)",
+                       value[2], value));
     endfunction
 
   endclass
@@ -376,6 +388,7 @@ module dde_tb #(
   // Run control and failures
 
   string test_name;
+  string next_test;
   int seed;
   real pix_period;
   dde_checker board = new();
@@ -853,9 +866,13 @@ module dde_tb #(
       if (count_before == count_after) begin
         if (!board.drift_pair_allowed(left, right, first_ps, last_ps))
           fail($sformatf("DRIFT_L %h and DRIFT_R %h come from different snapshots", left, right));
+        if (count_after[15:0] == 0 && (left != 0 || right != 0))
+          fail($sformatf("DRIFT_L %h and DRIFT_R %h before the first counted snapshot", left,
+                         right));
         return;
       end
     end
+    fail("DRIFT_COUNT changed during each of 4 reads of the pair");
   endtask
 
   // STATUS checks
@@ -1383,6 +1400,12 @@ module dde_tb #(
     watchdog_ns = 1_000_000;
     if (self_test() != 0) fail("reference model self-test");
     run_test(test_name);
+
+    // Sign-off's bench takes at most twelve runs, so +then= adds a short test to one of them
+    if ($value$plusargs("then=%s", next_test)) begin
+      run_test(next_test, 0);
+      test_name = {test_name, " then ", next_test};
+    end
     finish_run();
   end
 

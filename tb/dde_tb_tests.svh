@@ -733,6 +733,175 @@
     drain();
   endtask
 
+  // Drift reads against error snapshots and resets
+
+  // Offsets of set i of the load sequence
+  function automatic logic [31:0] set_offsets(int r, int i);
+    logic [15:0] x, y;
+    x = (r == 0) ? 16'h0400 : 16'h0C00;
+    y = (r == 0) ? 16'h0800 : 16'h1000;
+    return {y + 16'(16 * i), x + 16'(16 * i)};
+  endfunction
+
+  // Set of the sequence that a pair of drift words holds, or -1
+  function automatic int set_index(logic [31:0] left, logic [31:0] right);
+    int i;
+    i = (int'(left[15:0]) - 'h0400) / 16;
+    if (i < 0 || left !== set_offsets(0, i) || right !== set_offsets(1, i)) return -1;
+    return i;
+  endfunction
+
+  task automatic load_pair(input logic [31:0] left, input logic [31:0] right);
+    reg_store(ADDR_INIT_L, left);
+    reg_store(ADDR_INIT_R, right);
+    apply(1);
+  endtask
+
+  // One test beat with no reference beat, a test misalign that breaks no line
+  function automatic line_t lone_test_beat();
+    line_t cfg;
+    cfg = normal_line(1);
+    cfg.beats = 0;
+    cfg.blank = 4;
+    cfg.test_blank_at = 0;
+    cfg.test_blank_length = 1;
+    return cfg;
+  endfunction
+
+  task automatic test_drift_read();
+    line_t cfg;
+    logic [31:0] left, right, value, count_before, loaded_left, loaded_right;
+    longint ack_ps;
+    int base, lines, lines_before;
+    lines = 24;
+    scene_waves(600.0);
+    for (int r = 0; r < 2; r++) scene_shift(r, 0.0, 0.0, 0.0, 0.0);
+    defect_rate = 200;
+
+    // Load a new set at every slot, with GAIN 0. A test beat 2 edges before the slot starts an
+    // error snapshot just ahead of the slot's own. The next set's offset words are written
+    // right after each apply, so that only the apply has to follow the reads of a line.
+    $display("drift_read: GAIN 0, a set loaded at each of %0d slots, a test beat 2 edges ahead",
+             lines);
+    base = ref_line + 3;
+    program_set(thresh_word(120, 140), 0, set_offsets(0, base - 1), set_offsets(1, base - 1),
+                32'hF);
+    apply(1);
+    reg_store(ADDR_INIT_L, set_offsets(0, base));
+    reg_store(ADDR_INIT_R, set_offsets(1, base));
+    send_lines(1, 0);
+    send_lines(2, 1);
+    wait_snapshot();
+    reg_read(ADDR_DRIFT_COUNT, count_before, ack_ps);
+    board.check_drift_count(count_before, ack_ps);
+    lines_before = snapshot_lines;
+    cfg = normal_line(1);
+    cfg.blank = 48;
+    cfg.test_blank_at = 17;
+    cfg.test_blank_length = 1;
+    fork
+      repeat (lines) send_line(cfg);
+
+      // start the reads from 320 ns to 21 ns ahead of the test beat, 13 ns later each line
+      for (int n = 0; n < lines; n++) begin
+        int index, lead;
+        wait_position(base + n, 8);
+        apply(1);
+        reg_store(ADDR_INIT_L, set_offsets(0, base + n + 1));
+        reg_store(ADDR_INIT_R, set_offsets(1, base + n + 1));
+        lead = int'($floor((320.0 - 13.0 * n) / pix_period));
+        wait_position(base + n, 274 - lead);
+        read_drift(left, right);
+        index = set_index(left, right);
+        if (index != base + n - 1 && index != base + n)
+          fail($sformatf("line %0d: DRIFT_L %h and DRIFT_R %h are not the set of line %0d or %0d",
+                         base + n, left, right, base + n - 1, base + n));
+      end
+    join
+    drain();
+    expect_and_clear(32'h0200, "test beat before every slot");
+    expect_count_of_lines(count_before, lines_before);
+    expect_drift_exact(set_offsets(0, ref_line - 1), set_offsets(1, ref_line - 1));
+
+    // reset the pixel side alone, whose offsets then go to zero, and send an error snapshot of them
+    $display("drift_read: rst_pix_n alone, then a test beat without references");
+    for (int trial = 0; trial < 4; trial++) begin
+      loaded_left = 32'h1000_1000 + 32'h0010_0010 * trial;
+      loaded_right = 32'h2000_2000 + 32'h0010_0010 * trial;
+      load_pair(loaded_left, loaded_right);
+      send_lines(3, 1);
+      wait_snapshot();
+      expect_drift_exact(loaded_left, loaded_right);
+      read_status(value);
+      if (!value[2]) fail($sformatf("STATUS.PRIMED clear after three lines (STATUS %h)", value));
+      fork
+        begin
+          pixel_reset(pixel_reset_minimum());
+          repeat (3) @(negedge clk_reg);
+          send_line(lone_test_beat());
+        end
+        begin
+          @(posedge rst_pix_n);
+          repeat (trial) @(negedge clk_reg);
+          read_drift(left, right);
+        end
+      join
+      $display("  trial %0d: reads from %0d clk_reg cycles after the release give %h %h", trial,
+               trial, left, right);
+      if (left !== loaded_left || right !== loaded_right)
+        fail($sformatf("drift reads %h %h after rst_pix_n, expected the loaded %h %h", left, right,
+                       loaded_left, loaded_right));
+      wait_ps(now_ps() + SNAPSHOT_LAG_PS);
+      expect_drift_exact(loaded_left, loaded_right);
+      read_status(value);
+      if (!value[2]) fail($sformatf("STATUS.PRIMED cleared by rst_pix_n (STATUS %h)", value));
+      if (!value[15]) fail($sformatf("STATUS.PIX_RESET clear after rst_pix_n (STATUS %h)", value));
+      clear_status(STATUS_ERRORS);
+    end
+
+    // reset the register side alone, then send an error snapshot ahead of the first slot
+    $display("drift_read: rst_reg_n alone, then a test beat without references");
+    for (int trial = 0; trial < 4; trial++) begin
+      loaded_left = 32'h1000_1001 + 32'h0010_0010 * trial;
+      loaded_right = 32'h2000_2001 + 32'h0010_0010 * trial;
+      load_pair(loaded_left, loaded_right);
+      send_lines(3, 1);
+      wait_snapshot();
+      expect_drift_exact(loaded_left, loaded_right);
+      fork
+        begin
+          register_reset(REGISTER_RESET_CYCLES);
+          repeat (3) @(negedge clk_reg);
+          send_line(lone_test_beat());
+        end
+        begin
+          @(posedge rst_reg_n);
+          repeat (trial) @(negedge clk_reg);
+          read_drift(left, right);
+        end
+      join
+      $display("  trial %0d: reads from %0d clk_reg cycles after the release give %h %h", trial,
+               trial, left, right);
+      if (left !== 0 || right !== 0)
+        fail($sformatf("drift reads %h %h after rst_reg_n, before any counted snapshot", left,
+                       right));
+      wait_ps(now_ps() + SNAPSHOT_LAG_PS);
+      expect_drift_exact(0, 0);
+      reg_read(ADDR_DRIFT_COUNT, value, ack_ps);
+      board.check_drift_count(value, ack_ps);
+      if (value !== 0) fail($sformatf("DRIFT_COUNT %h after rst_reg_n with no slot since", value));
+      expect_and_clear(32'h0200, "test beat after rst_reg_n");
+
+      // count the first slot after the reset, which brings the pixel side's offsets
+      lines_before = snapshot_lines;
+      send_lines(1, 1);
+      expect_count_of_lines(0, lines_before);
+      expect_drift_exact(loaded_left, loaded_right);
+    end
+    drain();
+    expect_errors_clean();
+  endtask
+
   // Stream errors
 
   // Release rst_pix_n so that the first beat the block takes is `beat` of the next line
@@ -1503,9 +1672,10 @@
     idle_cycles(20);
   endtask
 
-  task automatic run_test(input string name);
-    if (name == "reset_cuts") start_minimum();
-    else start_bench();
+  // A test that follows another in the same run starts from the state that it left
+  task automatic run_test(input string name, input bit first = 1);
+    if (first && name == "reset_cuts") start_minimum();
+    else if (first) start_bench();
     $display("run %s, seed %0d, clk_pix %0.3f ns", name, seed, pix_period);
     case (name)
       "workload": test_workload();
@@ -1515,6 +1685,7 @@
       "resets": test_resets();
       "cdc_apply": test_cdc_apply();
       "cdc_drift": test_cdc_drift();
+      "drift_read": test_drift_read();
       "errors": test_errors();
       "edges": test_edges();
       "clamps": test_clamps();
