@@ -111,9 +111,9 @@ reason = "snapshot acknowledge back into clk_pix"
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.snapshot_*"]
-to = ["u_cdc.drift_*", "u_cdc.snap_primed", "u_regs.*"]
+to = ["u_cdc.drift_*", "u_cdc.snap_primed", "u_cdc.u_drift_gate.*", "u_regs.*"]
 gated_by = ["u_cdc.u_snap_req_sync.stage2_q"]
-reason = "snapshot (clk_pix, gate u_snapshot_gate) taken into drift, snap_primed, drift_count and the error bits (clk_reg, gate u_drift_gate) only once the synchronized snapshot request is seen"
+reason = "snapshot (clk_pix, gate u_snapshot_gate) taken into drift, snap_primed, drift_count and the error bits (clk_reg, gate u_drift_gate) only once the synchronized snapshot request is seen; its slot flag enables u_drift_gate only together with that request"
 
 # pixel reset seen by the register domain
 [[crossing]]
