@@ -107,3 +107,8 @@ scheme = "synchroniser"
 from = ["u_rst_pix_sync.stage2_q"]
 to = ["u_cdc.u_pix_reset_sync.stage1_q"]
 reason = "the pixel domain's internal reset (u_rst_pix_sync.stage2_q or scan_mode) into clk_reg, for the register port's status"
+
+# The kit's extra DRC rules are left out, as at a release of this size. They run on their own
+# with --only drc and the option removed.
+[decks]
+extra_rules = false
