@@ -1,4 +1,4 @@
-// Arbiter miter for the right difference
+// Arbiter miter for one difference
 
 module arbiter_miter #(
     parameter LANES = 6
@@ -6,8 +6,8 @@ module arbiter_miter #(
     input                 clk,
     input                 rst_n,
     input  [13*LANES-1:0] diff_l,
-    input  [13*LANES-1:0] diff_r_original,
-    input  [13*LANES-1:0] diff_r_mutant,
+    input  [13*LANES-1:0] diff_r,
+    input  [13*LANES-1:0] diff_mutant,
     input                 valid11,
     input  [3:0]          seam11,
     input  [11:0]         thr_bright,
@@ -15,7 +15,19 @@ module arbiter_miter #(
     input  [3:0]          seam_mask
 );
 
-    // Run both copies on the same inputs but the right difference
+    // Run both copies on the same inputs but one difference
+    // The mutant takes its own right difference, or its own left one with
+    // LEFT.
+`ifdef LEFT
+    wire [13*LANES-1:0] diff_l_mutant = diff_mutant;
+    wire [13*LANES-1:0] diff_r_mutant = diff_r;
+    wire [13*LANES-1:0] diff_original = diff_l;
+`else
+    wire [13*LANES-1:0] diff_l_mutant = diff_l;
+    wire [13*LANES-1:0] diff_r_mutant = diff_mutant;
+    wire [13*LANES-1:0] diff_original = diff_r;
+`endif
+
     wire [14*LANES-1:0] diff_data_original;
     wire                diff_valid_original;
     wire [14*LANES-1:0] diff_data_mutant;
@@ -25,7 +37,7 @@ module arbiter_miter #(
         .clk        (clk),
         .rst_n      (rst_n),
         .diff_l     (diff_l),
-        .diff_r     (diff_r_original),
+        .diff_r     (diff_r),
         .valid11    (valid11),
         .seam11     (seam11),
         .thr_bright (thr_bright),
@@ -38,7 +50,7 @@ module arbiter_miter #(
     dde_arbiter u_mutant (
         .clk        (clk),
         .rst_n      (rst_n),
-        .diff_l     (diff_l),
+        .diff_l     (diff_l_mutant),
         .diff_r     (diff_r_mutant),
         .valid11    (valid11),
         .seam11     (seam11),
@@ -56,12 +68,12 @@ module arbiter_miter #(
         end
     end
 
-    // Give both copies the same right difference in every valid cycle
+    // Give both copies the same difference in every valid cycle
     // The check that must fail makes them agree one cycle late.
 `ifndef LATE
     always @* begin
         if (valid11) begin
-            assume (diff_r_original == diff_r_mutant);
+            assume (diff_original == diff_mutant);
         end
     end
 `else
@@ -73,7 +85,7 @@ module arbiter_miter #(
 
     always @* begin
         if (valid12) begin
-            assume (diff_r_original == diff_r_mutant);
+            assume (diff_original == diff_mutant);
         end
     end
 `endif

@@ -52,20 +52,25 @@ module input_harness #(
     );
 
     // Count the cycles since the first slot after a reset
+    // With EVERY_SLOT the count restarts at each slot instead.
     reg       slot_seen = 1'b0;
     reg [5:0] slot_age  = 6'd0;
+
+`ifdef EVERY_SLOT
+    wire restart_age = slot;
+`else
+    wire restart_age = slot && !slot_seen;
+`endif
 
     always @(posedge clk) begin
         if (!rst_n) begin
             slot_seen <= 1'b0;
             slot_age  <= 6'd0;
-        end else if (slot_seen) begin
-            if (slot_age != 6'd63) begin
-                slot_age <= slot_age + 6'd1;
-            end
-        end else if (slot) begin
+        end else if (restart_age) begin
             slot_seen <= 1'b1;
             slot_age  <= 6'd1;
+        end else if (slot_seen && slot_age != 6'd63) begin
+            slot_age <= slot_age + 6'd1;
         end
     end
 
@@ -78,9 +83,10 @@ module input_harness #(
     end
 `endif
 
-    // Accumulate and output only well after the first slot
-    // The weights of that slot reach the lanes 3 cycles after it, and a lane
+    // Accumulate and output only well after the slot
+    // The weights of a slot reach the lanes 3 cycles after it, and a lane
     // needs 11 more cycles before its difference and products use them only.
+    // Lanes that take the weights a cycle late need MIN_AGE at 15.
 `ifndef REACH
     always @* begin
         assert (!(accum10 || valid11) || (slot_seen && slot_age >= MIN_AGE));

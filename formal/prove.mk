@@ -4,7 +4,7 @@ FORMAL_DIR  ?= $(abspath $(or $(BUILD_DIR),build))/formal
 FORMAL_JOBS ?= 4
 SBY         ?= sby
 
-FORMAL_CHECKS := weight_drive slot_order mutant_9_lane mutant_97_input mutant_105_linebuf beat_window mutant_105_lane arbiter_select
+FORMAL_CHECKS := weight_drive slot_order mutant_9_lane mutant_96_input mutant_104_linebuf beat_window mutant_104_lane arbiter_select load_order slot_gap mutant_109_lane
 FORMAL_RUNS   := $(addprefix prove-,$(FORMAL_CHECKS))
 
 .PHONY: prove $(FORMAL_RUNS)

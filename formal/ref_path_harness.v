@@ -95,4 +95,21 @@ module ref_path_harness #(
         assert (!(rst_n && slot_history[2]) || lane_load);
     end
 
+`ifdef LOAD_ORDER
+    // Start with the power-up reset
+    // The check that must fail leaves it out.
+`ifndef NO_POWER_UP_RESET
+    always @* begin
+        if ($initstate) begin
+            assume (!rst_n);
+        end
+    end
+`endif
+
+    // Load the lanes only 3 cycles after a slot
+    always @* begin
+        assert (!lane_load || slot_history[2]);
+    end
+`endif
+
 endmodule
