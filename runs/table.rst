@@ -448,3 +448,93 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - 0 (main rules, five layouts)
      - 1,956,146; 1,956,411 (dde_173); 1,577,164 (dde6); 1,946,573 (dde_lp)
      - ``release_5.rst``
+   * - route-14
+     - fc5b2cb (drift mend)
+     - placement: stopped in the scan stitch, a buffer between the pixel reset synchronizer's stages
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route_4.rst``
+   * - route-15
+     - fc5b2cb, synchronizer nets held from repair
+     - detailed routing; clock check failed, ``clk_pix`` skew 1.306 ns slow from two copies of the root
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route_4.rst``
+   * - route-16
+     - a15d204 (root held whole, advance window 0.70 to 0.80 ns)
+     - detailed routing, GDS; every flow check passes
+     - +0.080 at 6.430, -0.174 at 6.176 (25 instances, 0.02%)
+     - 0.0 at 6.430, -0.237 at 6.176
+     - +0.070
+     - 1 edge over the adjusted capacity by 1 track
+     - 0
+     - 1,976,116
+     - ``route_4.rst``
+   * - dde6-route-3
+     - a15d204
+     - detailed routing, GDS; every flow check passes
+     - +0.802 at 6.430, +0.548 at 6.176
+     - 0.0
+     - +0.095
+     - 0
+     - 0
+     - 1,558,526
+     - ``route_4.rst``
+   * - eco-2
+     - fff29d3 (route-16)
+     - ECO round 1 at 6.176 ns: 1 cell resized; EQUIVALENT
+     - +0.276 at 6.176
+     - 0.0
+     - +0.071
+     - n/a
+     - 0
+     - 1,976,118
+     - ``route_4.rst``
+   * - eco-173-2
+     - fff29d3 (route-16, eco-2)
+     - grade round 1 at 5.787 ns: 31 resized, 1 buffer beside a drive-1 cell on a long wire; 33 touched over both rounds; EQUIVALENT
+     - +0.101 at 5.787
+     - 0.0
+     - +0.071
+     - n/a
+     - 0
+     - 1,976,238
+     - ``route_4.rst``
+   * - eco-lp-2
+     - fff29d3 (route-16)
+     - power round at 6.430 ns: 2,912 cells downsized (2.334%), -0.492% area; EQUIVALENT
+     - +0.104 at 6.430
+     - 0.0
+     - +0.070
+     - n/a
+     - 0
+     - 1,966,402
+     - ``route_4.rst``
+   * - bench-3
+     - fc5b2cb (drift mend)
+     - ``drift_read``: 93 failures on the RTL before the mend, passes at 5, 6 and 8 lanes and three periods after it; 46 + 13 bench runs; sign-off's bench, coverage and mutants pass at both levels (survivors 9, 96, 109 and 10, 96, 104)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench_3.rst``
+   * - formal-7
+     - 6e49f0b
+     - ``make prove``: survivors renumbered (96, 104), survivor 109 proved by ``load_order``, ``slot_gap``, ``mutant_109_lane`` and ``arbiter_select`` (left); every task as expected
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``formal/README.rst``
