@@ -112,14 +112,14 @@ requirement was eased. The last column names the bench run
      - Placed timing reported at both periods; the routed base timed at
        6.176 ns with a count of instances on failing paths, which the route
        check of CI requires and holds to 1%. The flow times at sign-off's
-       corner parasitics, and the routed base has 0 instances on failing
-       paths at 6.176 ns, worst setup +0.340 ns (runs/route_3.rst).
-       The ECO revision signed off at 6.176 ns with setup +0.341 ns and
-       0 cells touched (runs/release_1.rst). At the speed grade's
-       5.787 ns the routed base missed on 4 lane product-sum endpoints by
-       at most 0.049 ns (119 instances), and one round of sizing, 74 cells
-       or 0.060% of the instances, closed it: setup +0.042 ns by sign-off
-       (runs/eco_173_1.rst, runs/signoff_6.rst).
+       corner parasitics. The routed base of route-16 has 25 instances
+       (0.02%) on paths failing at 6.176 ns, worst setup -0.174 ns, and
+       the ECO revision's round resized 1 cell and signed off at 6.176 ns
+       with setup +0.277 ns. At the speed grade's 5.787 ns that
+       layout missed on 6 endpoints by at most 0.113 ns (139 instances),
+       and one round, 33 cells over both revisions or 0.026% of the
+       instances, closed it: setup +0.101 ns by sign-off
+       (runs/route_4.rst, runs/signoff_8.rst).
    * - R-1
      - After reset the pixel side ran on a never-loaded settings copy, so
        line 2 came out with random thresholds, mask and gain.
@@ -227,7 +227,7 @@ covered by a test, and the design was not changed for any of them.
    :widths: 14 26 30 30
 
    * - mutant
-     - proof (run formal-6)
+     - proof (run formal-7)
      - what it covers
      - what it assumes
    * - ``dde`` 9, ``dde6`` 10: the weight clock gate's ``scan_en``
@@ -241,15 +241,15 @@ covered by a test, and the design was not changed for any of them.
        weights change only with a load or the reset, and the first valid
        column comes at least 11 cycles after the first load, each proved
        on its own unit; the three parts are joined by a written argument
-   * - ``dde`` 97, ``dde6`` 97: the input unit's line timer without its
+   * - ``dde`` 96, ``dde6`` 96: the input unit's line timer without its
        reset
-     - ``mutant_97_input`` at 8 and 6 lanes
+     - ``mutant_96_input`` at 8 and 6 lanes
      - every output of the input unit in every cycle
      - ``scan_en`` and ``scan_mode`` low, the pixel reset at power-up, and
        every pixel reset at least 24 cycles long (160 ns at the slowest
        clock); 17 cycles give a real difference
-   * - ``dde6`` 105: one ``lo`` macro reading in its write cycles
-     - ``mutant_105_linebuf``, ``beat_window``, ``mutant_105_lane`` and
+   * - ``dde6`` 104: one ``lo`` macro reading in its write cycles
+     - ``mutant_104_linebuf``, ``beat_window``, ``mutant_104_lane`` and
        ``arbiter_select`` at 6 lanes
      - ``diff_data`` and ``diff_valid`` in every cycle; the register port
        and ``scan_out`` by the written argument
@@ -258,3 +258,14 @@ covered by a test, and the design was not changed for any of them.
        in a pure read cycle and any value in every other cycle, so the
        proof rests neither on write-through nor on hold; the four parts
        are joined by a written argument
+   * - ``dde`` 109: the lanes' weight load of the left reference one
+       cycle late (``load_lane_q`` inverted)
+     - ``load_order``, ``slot_gap``, ``mutant_109_lane`` and
+       ``arbiter_select`` (left side) at 8 lanes
+     - the lane's sums in every cycle and its difference from 12 cycles
+       after each load; ``diff_data`` by the written argument
+     - ``scan_en`` and ``scan_mode`` low, the pixel reset at power-up; the
+       weights change only with a load or the reset, and the lane
+       accumulates only 12 or more cycles after its last load, each proved
+       on its own unit (no assumption on the streams); the parts are joined
+       by a written argument

@@ -18,9 +18,9 @@ are signed off at and in the cells that an ECO round resized, added or
 moved. Choose the revision by the line rate of the sensor that the chip
 serves. A line takes 288 pixel-clock cycles. ``dde_lp`` serves the base's
 line rate with combinational cells downsized for power. It is not signed
-off: it misses its power goal (252.51 mW against at most 247.0 mW, 0.46 mW
-below the base) while every other check of its sign-off passes
-(release-5). Where a signed-off block is needed at 155.5 MHz, take the
+off: it misses its power goal (253.25 mW against at most 247.0 mW,
+0.46 mW below the base) while every other check of its sign-off passes
+(signoff-8). Where a signed-off block is needed at 155.5 MHz, take the
 base.
 
 ==========  ===========================  ================  ==============================
@@ -88,6 +88,15 @@ The pixel inputs face the alignment block, which must abut the west edge,
 and the difference bus faces east towards the defect merger. The pin
 positions are fixed for every revision.
 
+Most inputs load their driver with under 0.1 pF. Eight carry more, since
+their nets run far into the block before the first cell: ``scan_mode``
+(0.293 pF), ``test_valid`` (0.219 pF), ``test_sol`` (0.161 pF),
+``ref_r_valid`` (0.150 pF), ``rst_pix_n`` (0.122 pF), ``ref_l_sol``,
+``ref_r_sol`` and ``ref_l_valid`` (0.105 to 0.117 pF), by the base's slow
+view. Size the alignment block's drivers of these pins for that load. The
+views give each pin's capacitance, and the port budgets assume a
+``sg13g2_buf_4`` driver.
+
 Power
 -----
 
@@ -118,7 +127,7 @@ Clocks
 ============  ===========  ============  ===============================
 clock         functional   scan shift    insertion delay (base, slow)
 ============  ===========  ============  ===============================
-``clk_pix``   6.430 ns     40 ns         2.27 ns
+``clk_pix``   6.430 ns     40 ns         2.09 ns
               (base),
               6.176 ns
               (ECO),
@@ -126,12 +135,14 @@ clock         functional   scan shift    insertion delay (base, slow)
               (dde_173),
               6.430 ns
               (dde_lp)
-``clk_reg``   40 ns        40 ns         0.98 ns
+``clk_reg``   40 ns        40 ns         0.97 ns
 ============  ===========  ============  ===============================
 
 The two clocks are asynchronous to each other. The port budgets below count
-from the mean clock arrival at the block's own registers, which is the
-insertion delay above after the clock pin. Balance the chip's clock tree so
+from the mean clock arrival at the block's own registers, which the base
+has 1.97 ns (``clk_pix``) and 0.96 ns (``clk_reg``) after the clock pin at
+the slow corner, below the latest arrival that the table gives. Balance the
+chip's clock tree so
 that the registers of the alignment block, the defect merger and the
 register host are clocked at that same time. The SRAM clocks lead the register clocks inside the
 block by 0.70 to 0.90 ns at the slow corner, which is internal to the block.
@@ -216,7 +227,7 @@ pins by edge        west 296, east 113,         west 224, east 85,
                     north 113                   north 107
 scan chains         17 (16 on ``clk_pix``,      14 (13 on ``clk_pix``,
                     chain 16 on ``clk_reg``)    chain 13 on ``clk_reg``)
-insertion delay     2.27 / 0.98 ns              2.15 / 0.84 ns
+insertion delay     2.09 / 0.97 ns              1.84 / 0.98 ns
 (slow, ``clk_pix``
 / ``clk_reg``)
 ID register         0xDDE00008                  0xDDE00006
@@ -257,8 +268,8 @@ x = 33.76 um, each net at a pitch of 75.6 um. Connect them from the chip's
 TopMetal2 grid as for ``dde``. The drop was signed off with the same chip
 grid (pairs of horizontal TopMetal2 straps at 151.2 um, ``VDD`` from
 37.8 um above the south edge), which gives 300 feed points for each net.
-The block's own static drop is 0.163% on ``VDD`` and 0.149% on ``VSS`` at
-201.8 mW, which is 5.4% and 5.0% of the 3% limit, so about 2.8% of the
+The block's own static drop is 0.158% on ``VDD`` and 0.183% on ``VSS`` at
+202.28 mW, which is 5.3% and 6.1% of the 3% limit, so about 2.8% of the
 supply is left to the chip's grid and bumps.
 
 Views of dde6
@@ -269,7 +280,7 @@ files as each revision of ``dde``, named ``dde6`` (``dde6.gds``,
 ``dde6.lef``, ``dde6_slow.lib`` and so on). They are written from the
 routed database of the level with its extracted parasitics, each timing
 view in a session with its corner alone, and their figures come from run
-release-4 (``runs/release_4.rst``). The build of a level goes to
+signoff-8 (``runs/signoff_8.rst``). The build of a level goes to
 ``build/dde6/`` otherwise, and without ``LEVEL`` the targets build ``dde``.
 
 ``make signoff`` checks every revision's views after its sign-off run
@@ -284,3 +295,12 @@ drivers. Note that the views read up to 0.07 ns more hold slack at the
 inputs than sign-off does, because your timer takes the reference latency
 as one figure. Keep that margin when you balance the clock to the alignment
 block.
+
+On the present layouts the check fails at two setup figures of every
+8-lane revision (run signoff-8, ``runs/signoff_8.rst``). At ``test_valid``
+the view reads 0.372 ns more than sign-off, against 0.347 ns allowed,
+because the pin's 0.219 pF makes sign-off's ``buf_4`` driver slower than the
+allowance assumes. Time that pin with your own driver and its load. At
+``reg_req`` the view reads 2.86 ns less than sign-off's figure, which
+belongs to another path than the port's worst, so the view is the one to
+use.

@@ -482,7 +482,8 @@ From the freeze on, every RTL change carries its reason from a report, a
 review finding or a failing test, and the bench's coverage and mutant runs
 stay in CI.
 
-The base revision signed off at commit dfd552a (route-12). From then on its
+The base revision is the layout of route-16, signed off in run signoff-8
+after the drift readback mend. From then on its
 RTL, netlist function, floorplan, macros, pins, power grid, flip-flops and
 clock tree are frozen for the ECO revision, whose rounds may only resize,
 buffer, copy drivers and move cells, and ``make`` rebuilds exactly that
@@ -538,7 +539,8 @@ The twelve SRAM clock pins are taken off the tree while it is built and
 hang on a shallower branch from the root's input: one buffer for the
 branch and one for each macro row. The flow then adds buffers in front of
 the row buffers until the macros lead the mean register arrival by the
-designed advance.
+designed advance. The tree builder may not copy the root buffer, so every
+register stays behind the delay buffers that set the advance.
 
 The advance is derived at the slow corner for the ECO period (6.176 ns),
 with the 5% late derate and 0.19 ns of setup uncertainty. The read data is
@@ -561,8 +563,9 @@ which the SRAM inputs need.
 
 The repairs after the tree and after global routing aim 0.2 ns past the
 base period, toward the ECO period. The logic is sized for 6.176 ns in
-synthesis, so the routed base meets 6.176 ns with no failing path (0% of
-the instances, against a target of about 1%), and repairs
+synthesis, so the routed base misses 6.176 ns on 2 endpoints only, with
+25 instances on their paths (0.02% of the instances, against a target of
+about 1%), and repairs
 aimed 0 or 0.1 ns past the base period gave the same slack.
 
 ``scripts/clock_report.tcl`` measures the figures below on a database
@@ -651,7 +654,8 @@ macro rows twice. Its first and last flip-flop are the northmost ungated
 ones of its first and second half, no synchronizer stage and none in a
 macro channel, within 350 um of the north edge. The first stage of each
 synchronizer is followed by its own second stage, so that it feeds no other
-flip-flop and never ends a chain. The chains' outputs replace the tie cells
+flip-flop and never ends a chain. The net between the two stages gets no
+buffer from any repair. The chains' outputs replace the tie cells
 of ``scan_out``, and ``scan_en`` gets a buffer tree from the placement's
 repair. The register block is held in the north-east corner, below its
 pins, so that the ``clk_reg`` chain ends near the north edge too.
@@ -685,18 +689,19 @@ hold (``make grade-budget``).
 
 The SRAM read path needs the macro clock to lead the registers by
 5.83 + 0.35 + 0.19 - 5.787 = 0.58 ns at the slow corner. The routed mean
-lead is 0.839 ns and the clock tree is frozen, so this margin of about
-0.26 ns cannot grow. The worst read path has +0.125 ns. Its capturing
-flip-flop is clocked only 0.52 ns after the macro, and that costs more than
+lead is 0.809 ns and the clock tree is frozen, so this margin of about
+0.23 ns cannot grow. The worst read path has +0.119 ns. Its capturing
+flip-flop is clocked only 0.66 ns after the macro, and that costs more than
 its clock-to-output (5.61 ns derated) and setup (0.32 ns) save against the
 figures above.
 
-Paths into the macros keep about 5.787 - 0.839 - 0.85 = 4.10 ns. The worst
-has +0.339 ns, a write enable through the line buffer's select logic.
+Paths into the macros keep about 5.787 - 0.809 - 0.85 = 4.13 ns. The worst
+has +0.481 ns, a memory enable from the input register of the right
+reference's valid.
 
 The port paths keep 5.787 - 2.5 = 3.29 ns behind the input budget and
 5.787 - 3.1 = 2.69 ns ahead of the output budget. The worst port path has
-+0.941 ns.
++0.97 ns.
 
 The settings and drift handshakes keep their bound of 6.0 ns on every
 crossing. A held set changes on the edge that raises its request and is
@@ -705,32 +710,34 @@ synchronizer stages, which is over 11.5 ns at 5.787 ns and 80 ns in the
 register domain. The bound therefore keeps the held set stable when it is
 taken at every revision's clock, and the constraints give that reason.
 
-From the ECO revision's +0.341 ns at 6.176 ns, the lane products should
-miss by about 0.05 ns at 5.787 ns. The routed base timed at 5.787 ns gives:
+The routed base timed at 5.787 ns gives:
 
 .. table:: Setup of the routed base at 5.787 ns by path class
 
    ======================  ==========  ========  =========  ===========
    class                   worst (ns)  TNS (ns)  endpoints  instances
    ======================  ==========  ========  =========  ===========
-   lane products and sums  -0.049      -0.076    4          119
-   SRAM read               +0.125      0         0          0
-   SRAM inputs             +0.339      0         0          0
+   lane products and sums  -0.563      -1.580    9          129
+   SRAM read               +0.119      0         0          0
+   SRAM inputs             +0.481      0         0          0
    weight nets             above +1.0  0         0          0
-   read-data nets          +0.125      0         0          0
+   read-data nets          +0.119      0         0          0
    arbiter                 above +1.0  0         0          0
-   ports                   +0.941      0         0          0
-   other                   +0.091      0         0          0
+   ports                   +0.97       0         0          0
+   other                   -0.114      -0.135    2          43
    ======================  ==========  ========  =========  ===========
 
 The read-data nets are the SRAM read paths from the macro pin to the
 capturing flip-flop beside it, so they share that class's figure. The
 weight nets are the paths from the coefficient unit into the lanes' weight
-registers. All four failing endpoints are the top bits of a lane's cubic
-product sum (``px12_q``), which start at the lane's own gradient and
-difference registers. Hold is +0.091 ns at the fast corner with no failing
-endpoint. The grade therefore needs only sizing on the lane products, well
-inside the ECO limits, and no buffered net topology.
+registers. The worst failing endpoints are the difference registers of
+lane 3 in both references, which the test pipeline's last stage for that
+lane feeds over about 2 mm of wire through two drive-1 inverters, and the
+top bits of lane product sums. The other two are tracker sums, whose last
+cell (an ``xnor2_1``, which comes in no stronger size) drives 312 um of
+wire to its register. Hold is +0.070 ns at the fast corner with no failing
+endpoint. The grade therefore needs sizing and a buffer beside a few weak
+drivers of long nets, well inside the ECO limits, and no new net topology.
 
 Power recovery at 155.5 MHz
 ---------------------------
@@ -738,18 +745,18 @@ Power recovery at 155.5 MHz
 The revision ``dde_lp`` is the base with part of its power recovered, for a
 chip that takes it in place of ``dde``. It runs at the base's 6.430 ns with
 the base's limits, and its own target is at most 247.0 mW on the workload at
-the typical corner, 2.4% below the base's 253.0 mW. Its frozen set and ECO
+the typical corner, 2.6% below the base's 253.71 mW. Its frozen set and ECO
 limits are those of the 161.9 MHz revision: the RTL, netlist function,
 floorplan, macros, pins, power grid, flip-flops and clock tree stay as they
-are, and a round may touch at most 4% of the base's 122,521 instances (4,900)
-and add at most 2% to its 1,956,146 um2 of cell area. The base was sized for
-6.176 ns and has +0.595 ns of setup slack at 6.430 ns, so its logic has slack
-to give back for power.
+are, and a round may touch at most 4% of the base's 124,754 instances (4,990)
+and add at most 2% to its 1,976,116 um2 of cell area. The base was sized for
+6.176 ns and has +0.080 ns of setup slack at 6.430 ns, and most of its
+logic far more, so it has slack to give back for power.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's power figures of the base (run release-4, the workload at
+Sign-off's power figures of the base (run signoff-8, the workload at
 6.430 ns, typical corner) fall into these groups (``make lp-breakdown``):
 
 .. table:: Power of the base by group
@@ -757,17 +764,17 @@ Sign-off's power figures of the base (run release-4, the workload at
    ======================  =========  =======
    group                   mW         share
    ======================  =========  =======
-   flip-flops              117.131    46.3%
-   macros                  61.102     24.2%
-   clock tree              33.351     13.2%
-   combinational cells     41.384     16.4%
-   total                   252.967
+   flip-flops              117.173    46.2%
+   macros                  61.101     24.1%
+   clock tree              33.386     13.2%
+   combinational cells     42.050     16.6%
+   total                   253.710
    ======================  =========  =======
 
 Only the combinational cells may change. Among them, cells of the smallest
-drive take 89.9% of the group's power, drive 2 takes 7.7%, drive 4 1.8% and
-drives 8 and 16 0.6%. By family, inverters take 20.6%, ``o21ai`` 10.6%,
-``xnor2`` 10.5%, buffers 9.4%, ``a22oi`` 9.0% and ``xor2`` 6.5%, and no other
+drive take 89.8% of the group's power, drive 2 takes 7.0%, drive 4 2.1% and
+drives 8 and 16 1.1%. By family, inverters take 21.3%, ``xnor2`` 10.8%,
+``o21ai`` 10.2%, buffers 9.2%, ``a22oi`` 8.8% and ``xor2`` 6.2%, and no other
 family more than 6.2%. Most of this power is the switching of the cells'
 output nets, which the wires and the loads set, and a smaller cell does not
 change it.
@@ -775,8 +782,10 @@ change it.
 Budget
 ~~~~~~
 
-Every combinational cell outside the frozen set and the hold buffers that
-has a smaller size in its family (4,515 cells) was downsized to its smallest
+The budget was taken on release 1.4's base (runs eco-lp-1 and release-4),
+whose flip-flops, macros and clock tree drew within 0.05 mW of the figures
+above and whose combinational cells drew 0.67 mW less. Every combinational cell outside the frozen set and the
+hold buffers that had a smaller size in its family (4,515 cells) was downsized to its smallest
 size one at a time, and the power of the cell, the drivers of its inputs and
 its loads was compared on the workload's activity. The best 500 save
 0.393 mW, the best 2,000 save 0.751 mW and all 4,515 save 0.845 mW. The 356
@@ -813,8 +822,8 @@ flip-flops, synchronizers, macros, tie cells and hold buffers are never
 touched. The smaller cells keep their place, so only their nets are routed
 again. Hold is checked at the fast corner after the round.
 
-The router's power figures of the base are 12.8% below sign-off's, all in
-the flip-flops. With the same pin activities and slews, the router gives a
+On release 1.4's base the router's power figures were 12.8% below
+sign-off's, all in the flip-flops. With the same pin activities and slews, the router gives a
 scan flip-flop 3.69 uW of internal power where sign-off's timer gives
 5.90 uW. The clock tree and the macros agree within 0.01 mW, and the
 combinational cells within 0.9% (41.03 against 41.38 mW), so the ranking of
@@ -1075,10 +1084,9 @@ constraint of the 256x32 is the same as the 256x48's or easier. One window
 therefore suits both macros, and the base's is kept: 0.70 to 0.90 ns at the
 slow corner and 0.30 to 0.60 ns at the fast one, with one target for all
 four rows. The clock report holds ``dde6`` to the limits of the base's table
-(Clock trees). The clock stage aims ``dde6``'s lead at 0.80 ns in place of
-the base's 0.76 ns, because its routed lead came out 0.08 ns under the
-stage's estimate (0.643 against 0.721 ns), where the base's came out over
-it. The routed lead is then 0.758 ns slow and 0.356 ns fast. At the bottom of the window the read paths keep 0.74 ns
+(Clock trees). The clock stage aims ``dde6``'s lead at 0.80 ns and the
+base's at 0.75 ns, each with a window of 0.05 ns either side. The routed
+lead of ``dde6`` is 0.842 ns slow and 0.392 ns fast. At the bottom of the window the read paths keep 0.74 ns
 (256x48) and 0.88 ns (256x32) of setup margin at 6.430 ns.
 
 Timing budget at 6 lanes

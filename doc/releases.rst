@@ -6,7 +6,10 @@ RTL: the base ``dde`` at 155.5 MHz, the ECO revision ``dde_eco`` at
 161.9 MHz, the speed grade ``dde_173`` at 172.8 MHz and the 6-lane
 derivative ``dde6`` at 155.5 MHz, and the power-recovery revision
 ``dde_lp``, which is not signed off. The repository holds no release tag,
-so each release is named by its commit.
+so each release is named by its commit. The drift readback mend after
+release 1.4 changed the netlist function of every configuration, so all
+five are laid out again and signed off in run signoff-8 (After release
+1.4, below), and no release run has yet been made of those layouts.
 
 ===========  ==========  ==============================  =================================  ==================  ==============================
 release      commit      run and its commit              configurations                     checks passed       time
@@ -149,6 +152,37 @@ netlist, the three released 8-lane DEFs and GDS and ``dde6``'s netlist, DEF
 and GDS equal release 1.3's, and ``dde_lp``'s DEF, netlist and GDS equal
 those of so-lp-2.
 
+After release 1.4
+~~~~~~~~~~~~~~~~~
+
+A snapshot that the pixel domain sent for a stream error also loaded
+DRIFT_L, DRIFT_R and PRIMED, while DRIFT_COUNT counts slot snapshots alone,
+so the documented read procedure could return the two references of two
+snapshots under one count. The mend (``rtl/dde_cdc.v``) loads the drift
+registers and PRIMED with slot snapshots alone, in the unit that both
+levels share, and the bench's ``drift_read`` test covers it. The mend
+changes the netlist function of every configuration, so both levels were
+laid out again from synthesis and the three 8-lane rounds ran again on the
+new base (runs route-16, dde6-route-3, eco-2, eco-173-2 and eco-lp-2,
+``runs/route_4.rst``). On the way the flow gained three fixes: no repair
+buffers the net between two synchronizer stages, the tree builder does not
+copy the pixel clock's root, and the SRAM advance window is wider than one
+delay buffer's step. The timing rounds gained a buffer beside each weak
+driver of a long wire on a path that still misses.
+
+Run signoff-8 on a clean checkout of commit d1a7a6d gave SIGNOFF PASS for
+``dde`` (29 checks), ``dde_eco`` (30), ``dde_173``
+(30) and ``dde6`` (29), and wrote their figures to
+``runs/signoff.csv`` (``runs/signoff_8.rst``). ``make signoff
+SIGNOFF_FLAGS=--record`` rebuilt the 8-lane level and signed off its three
+revisions, then stopped in the views check of the base, which fails at two
+ports (Open items). ``dde6`` and ``dde_lp`` were then signed off by their
+own runs in the same checkout. ``dde_lp`` passed every check but its listed
+power goal (253.25 mW against at most 247.0), so it is not signed
+off. A release run compares the layouts
+with that record under the release bars, and it has not been run on these
+layouts, so release 1.4 remains the last release.
+
 Configurations
 --------------
 
@@ -165,37 +199,37 @@ Configurations
    * - base ``dde``
      - 6.430 ns (155.5 MHz)
      - up to 540 kHz
-     - PASS, release-4, release-3, release-2, signoff-7, release-1
-     - +0.595 / +0.091 ns
-     - 253.0 mW
+     - PASS, signoff-8
+     - +0.080 / +0.070 ns
+     - 253.71 mW
      - ``build/handoff/base``
    * - ECO ``dde_eco``
      - 6.176 ns (161.9 MHz)
      - up to 562 kHz
-     - PASS, release-4, release-3, release-2, signoff-7, release-1
-     - +0.341 / +0.091 ns
-     - 263.3 mW
+     - PASS, signoff-8
+     - +0.277 / +0.071 ns
+     - 264.05 mW
      - ``build/handoff/eco``
    * - grade ``dde_173``
      - 5.787 ns (172.8 MHz)
      - up to 600 kHz
-     - PASS, release-4, release-3, release-2, signoff-7, signoff-6
-     - +0.042 / +0.091 ns
-     - 280.8 mW
+     - PASS, signoff-8
+     - +0.101 / +0.071 ns
+     - 281.60 mW
      - ``build/handoff/dde_173``
    * - power revision ``dde_lp``
      - 6.430 ns (155.5 MHz)
      - up to 540 kHz
-     - OPEN, so-lp-2: the power goal is missed and listed, every other check passes
-     - +0.143 / +0.091 ns
-     - 252.5 mW
+     - OPEN, signoff-8: the power goal is missed and listed, every other check passes
+     - +0.104 / +0.070 ns
+     - 253.25 mW
      - ``build/handoff/dde_lp``
    * - derivative ``dde6`` (1,536 columns)
      - 6.430 ns (155.5 MHz)
      - up to 540 kHz
-     - PASS, release-4, dde6-signoff-3, dde6-signoff-2
-     - +0.719 / +0.088 ns
-     - 201.8 mW
+     - PASS, signoff-8
+     - +0.803 / +0.095 ns
+     - 202.28 mW
      - ``build/handoff/dde6`` (``make LEVEL=dde6 views``)
 
 The integration notes for the chip are in ``doc/integration.rst``.
@@ -203,46 +237,44 @@ The integration notes for the chip are in ``doc/integration.rst``.
 Figures and their runs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Figures of ``dde`` and ``dde_eco`` come from the sign-off runs signoff-5
-(commit 3e6deda), signoff-5p (commit 68f7068, power and IR drop of
-``dde_eco``) and release-1 (commit 904ea68), and the flow records route-12
-and eco-1. All of them rebuild the same layouts, and the release run gave
-the same figures. Figures of ``dde_173`` come from run signoff-6 (commit
-c831ce4) and the round record eco-173-1 (commit e3fa81e), and release-2
-(commit eee10d5) gave the same. Run signoff-7 (a clean checkout of commit
-818c811) rebuilt all three layouts unchanged and recorded every figure of
-the three revisions in every digit as before, and so did release-3 (a
-clean checkout of commit b75bf5d) under the release bars. There is one
+The figures of all five configurations come from run signoff-8 (a clean
+checkout of commit d1a7a6d), the flow record route-16 and the round records
+eco-2, eco-173-2 and eco-lp-2 (``runs/route_4.rst``). Every later commit
+rebuilds the same layouts, and CI compares the 8-lane netlist and the
+base's, ECO revision's and grade's DEFs with their checksums. There is one
 level, so flat timing across a hierarchy does not apply.
 
 Base and ECO revision
 ~~~~~~~~~~~~~~~~~~~~~
 
-The signed-off base is the layout of commit dfd552a (route-12), which every
-later commit rebuilds unchanged. Its RTL, netlist function, floorplan,
-macros, pins, power grid, flip-flops and clock tree are frozen for both ECO
-revisions.
+The signed-off base is the layout of route-16. Its RTL, netlist function,
+floorplan, macros, pins, power grid, flip-flops and clock tree are frozen
+for both ECO revisions.
 
-The base already meets 6.176 ns with sign-off's parasitics, because the
-closure work kept the flow's timing equal to sign-off's and closed the base
-with the ECO period in view (DR-9: 0 instances on failing paths at
-6.176 ns). Round 1 of ``dde_eco`` therefore finds nothing to repair.
+The base was closed with the ECO period in view (DR-9). At 6.176 ns on
+sign-off's parasitics it misses on 2 endpoints, with 25 instances on their
+paths (0.02%): the difference registers of lane 3, fed from the test
+pipeline's last stage for that lane through about 2 mm of wire and two
+drive-1 inverters. Round 1 of ``dde_eco`` resized one of those inverters
+and meets 6.176 ns with +0.276 ns by its own timing and +0.277 ns
+by sign-off.
 
 Speed grade ``dde_173``
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The speed grade ``dde_173`` continues from the ECO revision's last round.
-At 5.787 ns only four lane product sums miss, by up to 0.049 ns, so one
-round of sizing closes the grade (``doc/plan.rst``, Speed grade at
-172.8 MHz). Its round 1 resized 74 cells on the lane product sums and meets
-5.787 ns (``runs/eco_173_1.rst``). Its sign-off is in
-``runs/signoff_6.rst``.
+At 5.787 ns that layout misses on 6 endpoints, worst -0.113 ns, with 139
+instances on their paths, tracker sums and lane products among them (``doc/plan.rst``,
+Speed grade at 172.8 MHz). Its round 1 resized 31 cells and put one buffer
+beside an ``xnor2_1`` that drives 312 um of wire to a tracker register,
+and meets 5.787 ns with +0.101 ns by its own timing and +0.101 ns
+by sign-off (``runs/route_4.rst``).
 
 ECO rounds
 ~~~~~~~~~~
 
-Each round is counted against the base's 122,521 instances and
-1,956,146 um2 of cell area.
+Each round is counted against the base's 124,754 standard-cell instances
+and 1,976,116 um2 of cell area.
 
 .. list-table::
    :header-rows: 1
@@ -255,28 +287,28 @@ Each round is counted against the base's 122,521 instances and
      - result
    * - ``dde_eco``
      - 1 (``eco/round_1.tcl``)
-     - none, since no path fails at 6.176 ns on the base
-     - 0 (total 0)
-     - +0.0%
-     - setup +0.340 ns, hold +0.091 ns by the round's own timing, +0.341 / +0.091 ns by sign-off, EQUIVALENT
+     - 2 endpoints at -0.174 ns on 25 instances, at lane 3's difference registers
+     - 1 resized and moved (total 1, 0.001%)
+     - +0.000%
+     - setup +0.276 ns, hold +0.071 ns by the round's own timing, +0.277 / +0.071 ns by sign-off, EQUIVALENT
    * - ``dde_173``
      - 1 of ``dde_eco``
      - as above
-     - 0
-     - +0.0%
+     - 1
+     - +0.000%
      -
    * - ``dde_173``
      - 1 (``eco/dde_173_round_1.tcl``)
-     - 4 lane product-sum endpoints at -0.049 ns, 119 instances, no weight or read-data net
-     - 74 resized, 21 of them moved (total 74, 0.060%)
-     - +0.014%
-     - setup +0.041 ns, hold +0.091 ns by the round's timing, +0.042 / +0.091 ns by sign-off, EQUIVALENT
+     - 6 endpoints at up to -0.113 ns on 139 instances (27 within the 0.1 ns margin), tracker sums and lane products
+     - 31 resized, 1 buffer added, 3 moved (total 33 with the ECO round, 0.026%)
+     - +0.006%
+     - setup +0.101 ns, hold +0.071 ns by the round's timing, +0.101 / +0.071 ns by sign-off, EQUIVALENT
    * - ``dde_lp``
      - 1 (``eco/dde_lp_round_1.tcl``)
      - combinational cells ranked by the power they save on the workload, none failing
-     - 2,710 downsized (2.212%)
-     - -0.489%
-     - setup +0.143 ns, hold +0.091 ns by the round's timing and by sign-off, 252.509 mW by sign-off, EQUIVALENT
+     - 2,912 downsized (2.334%)
+     - -0.492%
+     - setup +0.104 ns, hold +0.070 ns by the round's timing, +0.104 / +0.070 ns and 253.25 mW by sign-off, EQUIVALENT
 
 Power revision ``dde_lp``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,17 +318,19 @@ the routed base, at the base's 6.430 ns and with the frozen set of
 ``dde_eco`` (``doc/plan.rst``, Power recovery at 155.5 MHz). Its target is
 at most 247.0 mW on the workload, typical corner, a goal of its own
 configuration ``signoff/dde_lp.toml``. The flip-flops, macros and clock tree
-take 84% of the base's 253.0 mW and are frozen. Downsizing every
-combinational cell that has a smaller size would save about 0.85 mW, so the
-ECO limits cannot reach the target. Three attempts (activity-ranked
-downsizing, the router's slack-driven power recovery, and downsizing with
-buffer removal) saved 0.50 to 0.71 mW before routing by the router's
-figures, and the round keeps the first. It downsized 2,710 cells (2.212% of
-the instances, -0.489% of the cell area), is EQUIVALENT to the frozen RTL,
-routes clean and keeps +0.143 ns of setup and +0.091 ns of hold
-(``runs/eco_lp_1.rst``). Sign-off reads 252.51 mW (so-lp-2, and again in
-release-5). Its miss of the power goal is listed in ``signoff/pending``, so
-``dde_lp`` is not signed off; every other check of its sign-off passes.
+take 83% of the base's 253.71 mW and are frozen. On release 1.4's
+base, downsizing every combinational cell that has a smaller size would
+have saved about 0.85 mW, so the ECO limits cannot reach the target. Three
+attempts there (activity-ranked downsizing, the router's slack-driven
+power recovery, and downsizing with buffer removal) saved 0.50 to 0.71 mW
+before routing by the router's figures, and the round keeps the first
+(``runs/eco_lp_1.rst``). On the base of route-16 it downsized 2,912 cells
+(2.334% of the instances, -0.492% of the cell area), is EQUIVALENT to the
+frozen RTL, routes clean and keeps +0.104 ns of setup and +0.070 ns of hold
+by its own timing (eco-lp-2, ``runs/route_4.rst``). Sign-off reads
+253.25 mW, 0.46 mW below the base (signoff-8). Its miss of the power
+goal is listed in ``signoff/pending``, so ``dde_lp`` is not signed off;
+every other check of its sign-off passes.
 
 Derivative ``dde6`` at 6 lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,12 +343,15 @@ the same RTL and scripts as the released revisions (``make LEVEL=dde6
 ...``, into ``build/dde6``), and the released netlist, DEFs and GDS rebuild
 unchanged (``make check-released``, in CI).
 
-``dde6`` is released in release 1.3. Its RTL was frozen at commit 1f72ee2,
-and its outline of 2292.00 x 1527.12 um (3,500,159 um2) is held by the
-locked goal on die area. ``make signoff SIGNOFF_FLAGS=--release`` over all
+``dde6`` is released in release 1.3. Its outline of 2292.00 x 1527.12 um
+(3,500,159 um2) is held by the locked goal on die area. With the drift
+readback mend it was laid out again (dde6-route-3, ``runs/route_4.rst``),
+and run signoff-8 gave SIGNOFF PASS with 29 checks, its outline
+goal met. Before the mend, ``make signoff SIGNOFF_FLAGS=--release`` over all
 four configurations gave SIGNOFF PASS for ``dde6`` with 30 checks
-(release-4), and ``make signoff LEVEL=dde6`` from a clean checkout of commit
-04c22a5 gave SIGNOFF PASS with 30 checks before it (dde6-signoff-3). Its
+(release-4, and again in release-5), and ``make signoff LEVEL=dde6`` from a
+clean checkout of commit 04c22a5 gave SIGNOFF PASS with 30 checks before it
+(dde6-signoff-3). Its
 first full sign-off run (dde6-signoff-1, commit b6c6c6b) passed 28 checks
 and failed two. Mutants failed because the check found no top to replace
 (fixed in 1f72ee2), and record failed because it had no row yet. The
@@ -330,60 +367,60 @@ second run (dde6-signoff-2, commit 1f72ee2) recorded its figures
      - source
    * - sign-off
      - SIGNOFF PASS
-     - PASS under the release bars, 30 checks, outline goal met (release-4), and PASS, 30 checks, ``make signoff LEVEL=dde6`` from a clean checkout (dde6-signoff-3)
-     - release-4, dde6-signoff-3
+     - PASS, 29 checks, outline goal met
+     - signoff-8
    * - pixel clock
      - 155.5 MHz (6.430 ns), slow corner, OCV
-     - setup +0.719 ns, hold +0.088 ns
-     - dde6-signoff-1, dde6-signoff-2
+     - setup +0.803 ns, hold +0.095 ns
+     - signoff-8
    * - scan shift
      - 25 MHz
-     - setup +2.641 ns, hold +0.089 ns, 14 chains (857 to 859 and 372 flip-flops) shifted on the routed netlist
-     - dde6-signoff-1, ``make LEVEL=dde6 scan-check``
+     - setup +2.954 ns, hold +0.095 ns, 14 chains (13 of about 860 and one of 372 flip-flops) shifted on the routed netlist
+     - signoff-8, ``make LEVEL=dde6 scan-check``
    * - throughput, latency
      - 1 pixel per lane per cycle, at most 15 cycles
      - 1.0, 14
-     - dde6-signoff-1
+     - signoff-8
    * - bench
      - self-checking, mutants, coverage
-     - 12 runs pass at 6 lanes, lines and branches 100%, mutants 96.667% and 90% (survivors 10, 97 and 105, each proved equivalent by ``make prove``)
-     - release-4, dde6-signoff-2, bench-2, formal-6
+     - 12 runs pass at 6 lanes, lines and branches 100%, mutants 96.667% and 90% (survivors 10, 96 and 104, each proved equivalent by ``make prove``)
+     - signoff-8, formal-7
    * - cells
      - 162,000 at most (limit)
-     - 81,118 synthesized (82,637 by sign-off's count), 100,933 placed
-     - dde6-synth-1, dde6-signoff-1
+     - 82,604 synthesized (82,592 by sign-off's count), 98,074 instances routed
+     - dde6-route-3, signoff-8
    * - starting utilization
      - 66%
-     - 66.03%
-     - dde6-place-1
+     - 66.02%
+     - dde6-route-3
    * - band utilization
      - at most about 66%
-     - 59.5% (A-B), 59.4% (C-D), global-route overflow 0
-     - dde6-place-1
+     - 59.6% (A-B), 59.5% (C-D)
+     - dde6-route-3
    * - outline
      - 3:2, fixed at RTL freeze, locked goal at most 3,500,200 um2
      - 2292.00 x 1527.12 um die, 3,500,159 um2
-     - ``doc/plan.rst``, release-4
+     - ``doc/plan.rst``, signoff-8
    * - views
      - LEF, Liberty, SPEF at both corners, netlist, SDC by mode
-     - written, LEF pins equal to the routed DEF's, each port's slack from the views within the allowed gap of sign-off's
-     - release-4
+     - written, LEF pins equal to the routed DEF's; the port-slack compare fails on ``reg_req`` (Open items)
+     - signoff-8
    * - SRAM clock advance
      - 0.70 to 0.90 ns slow
-     - 0.758 ns slow, 0.356 ns fast
-     - dde6-signoff-1
+     - 0.842 ns slow, 0.392 ns fast
+     - dde6-route-3
    * - routing
      - Metal1 to Metal5, no violation
-     - 0 router, 0 antenna, 0 DRC markers (main and extra decks)
-     - dde6-signoff-1
+     - 0 router, 0 antenna, 0 DRC markers (main deck)
+     - dde6-route-3, signoff-8
    * - power
      -
-     - 201.8 mW on the workload at 6.430 ns, typical corner (no glitch power)
-     - dde6-signoff-1
+     - 202.28 mW on the workload at 6.430 ns, typical corner (no glitch power)
+     - signoff-8
    * - static IR drop
      - 3% per rail
-     - 0.163% VDD, 0.149% VSS
-     - dde6-signoff-1
+     - 0.158% VDD, 0.183% VSS
+     - signoff-8
 
 Continuous integration
 ----------------------
@@ -409,58 +446,68 @@ with an empty HOME, while a sign-off run of ``dde_lp`` used up to 4 cores,
 and rebuilt the round's DEF and netlist equal to those of so-lp-2. After
 release-5 it took 31 min 13 s on a clean clone of commit 96bddf0 with an
 empty HOME on an otherwise idle machine, and again rebuilt the round's DEF
-equal to so-lp-2's.
+equal to so-lp-2's. With the drift mend and the relaid layouts it took
+61 min 58 s on a clean clone of commit 2c919f3 with an empty HOME, while
+a release run that was stopped, then a sign-off run, used up to 8 cores and
+the formal proofs up to 4 beside it, and 36 min 28 s on a clean clone of
+commit efe2f16 with an empty HOME beside the sign-off run signoff-8.
 
 Open items
 ----------
 
 ``signoff/pending`` lists the power goal of ``dde_lp``, and every other
-configuration passed sign-off under the release bars (release-5). These
-items are open.
+configuration passed sign-off (signoff-8). These items are open.
 
-- ``dde_lp`` misses its power goal. Sign-off reads 252.509 mW on the
-  workload at 6.430 ns (so-lp-2) against at most 247.0 mW, 0.458 mW below
-  the base. The ECO limits leave only the combinational cells, 16% of the
-  base's power, and downsizing every one that has a smaller size would
-  save about 0.85 mW. Three attempts (activity-ranked downsizing, the
-  router's power recovery by slack, downsizing with buffer removal) saved
-  0.5 to 0.73 mW by the router's figures. The miss is listed in
-  ``signoff/pending``, every other check of the sign-off passes, and the
-  revision is not signed off (``runs/eco_lp_1.rst``).
-- The router's power recovery by slack (attempt 2) saved 0.731 mW after
-  routing against the round's 0.463 mW by the router's figures, mostly on
-  weak drivers of long nets that the round's slew bound of 0.35 ns keeps
-  back. A bound set for each net from its routed load could take part of
-  that back, and was not tried. Attempt 2 was not signed off.
-- The routed round keeps +0.143 ns of setup, 0.057 ns less than the margin
-  that it held on the base's wires. ``make lp-trace`` puts the whole loss
-  in the wires: on the worst path, nine downsized ``a21oi_1`` stages whose
-  nets the router drew again with 0.3 to 0.6 fF more wire. The router also
-  moved 3,810 nets that no resized cell touches (``runs/eco_lp_1.rst``).
-  The round's margin was not changed for it.
-- The router's power analysis gives the flip-flops 27% less power than
-  sign-off (220.7 against 253.0 mW for the base), so the round's totals are
-  not sign-off's. Its combinational figures, which rank the cells, agree
-  within 1%.
-- The release runs leave the kit's extra DRC rules out, as sign-off does
-  at a release of this size. The full deck (main and extra rules) ran on
-  all three 8-lane layouts in signoff-7 with no marker.
-- The release runs leave the kit's extra DRC rules out at ``dde6`` too. The
-  DRC check alone with the full deck then ran with no marker on ``dde6``'s
-  GDS from the release-4 build (``runs/release_4.rst``), as it had in
-  dde6-signoff-3.
+- No release run has been made of the relaid layouts. Release 1.4 is the
+  last release, and its layouts predate the drift mend. A release run
+  (``make signoff SIGNOFF_FLAGS=--release``) compares each configuration
+  with the figures that signoff-8 recorded.
+- The views check fails at two setup figures on every 8-lane revision
+  (signoff-8). At ``test_valid`` the view reads 0.372 ns more than
+  sign-off, against 0.347 ns allowed: the pin drives 1,215 um of wire
+  (0.219 pF) to its first cell, because the flow's repairs removed the
+  input buffer that placement put at the pin, and sign-off's ``buf_4``
+  driver costs more there than the check's 0.15 ns allowance. Release
+  1.4's layout had the same kind of net and passed with +0.303 ns. At
+  ``reg_req`` the view reads 2.86 ns less than sign-off's one figure for
+  the port, which belongs to another end point than the port's worst,
+  since sign-off lists only the worst start point of each end point. Both
+  the flow (keep the port buffers) and the check (compare only where
+  sign-off's figure is the port's worst) need a change, and neither was
+  made here (``runs/signoff_8.rst``).
+- ``dde_lp`` misses its power goal. Sign-off reads 253.25 mW on the
+  workload at 6.430 ns (signoff-8) against at most 247.0 mW, 0.46 mW
+  below the base. The ECO limits leave only the combinational cells (16% of
+  release 1.4's base power), and there downsizing every one
+  that has a smaller size would have saved about 0.85 mW. Three attempts
+  there (activity-ranked downsizing, the router's power recovery by slack,
+  downsizing with buffer removal) saved 0.5 to 0.73 mW by the router's
+  figures. The miss is listed in ``signoff/pending``, every other check of
+  the sign-off passes, and the revision is not signed off
+  (``runs/eco_lp_1.rst``, ``runs/route_4.rst``).
+- The router's power recovery by slack was tried on release 1.4's base
+  only, where it saved 0.22 mW more than the round after routing, and it
+  was not signed off (``runs/eco_lp_1.rst``).
+- The router's power analysis gives the flip-flops about 27% less power
+  than sign-off, so the round's totals (221.0 mW after the round on
+  route-16) are not sign-off's. Its combinational figures, which rank the
+  cells, agreed within 1% on release 1.4's base.
+- The base keeps +0.080 ns of setup at 6.430 ns, where route-12 kept
+  +0.595 ns. Placement left the test pipeline's last stage for lane 3 about
+  1.3 mm west of its loads, and that path was not pulled back; the ECO
+  revision's round repairs it at 6.176 ns (``runs/route_4.rst``).
+- Sign-off leaves the kit's extra DRC rules out at every configuration, as
+  a release of this size does (``[decks] extra_rules = false``). The full
+  deck last ran, with no marker, on release 1.4's layouts (signoff-7 for
+  the three 8-lane revisions, after release-4 for ``dde6``, so-lp-2 for
+  ``dde_lp``), and has not run on the relaid ones.
 - Global routing ends with one gcell edge one track over the adjusted
-  capacity (free tracks left), at the east end of row B's west pin
-  channel. Moving the Metal5 straps cleared the earlier edge. Closing the
-  gap mouths to the repairs cleared this one but put another at the east
-  edge and cost 1.7% of cell area (``runs/route_3.rst``).
-- The grade's round 1 logged 77 resizings, and the touched-cell report
-  counts 74 resized instances. The repair counts resize steps over two
-  passes, and the base and round DEFs differ in the masters of 74 cells
-  (70 larger, 4 smaller, against 72 up and 5 down logged). That fits cells
-  resized in both passes (three, or two with one back at its first master,
-  if no cell took three steps). Which cells they were was not traced
-  (``runs/eco_173_1.rst``).
+  capacity (free tracks left), as in route-12 (``runs/route_3.rst``,
+  ``runs/route_4.rst``).
+- The trace of the power round's lost setup (``make lp-trace``) was read on
+  release 1.4's round, where the routed round kept 0.057 ns less than its
+  margin on the base's wires (``runs/eco_lp_1.rst``). It was not run on the
+  round of route-16.
 
 Known weaknesses
 ----------------
@@ -473,12 +520,15 @@ Known weaknesses
   0.02 to 0.07 ns more hold slack at the inputs at the fast corner. The
   integration notes ask for that hold margin at the chip. The parts of the
   gap were traced on two ports, not on every port (``runs/release_4.rst``).
-- ``dde6`` keeps three mutant survivors in sign-off's mutant check (96.667%
-  and 90% against the bars of 85% and 70%), and ``make prove`` proves each
-  equivalent at the block's outputs (run formal-6, ``runs/formal_6.rst``).
-  Survivors 10 and 97 are the 8-lane survivors 9 and 97. The lane has no
+- ``dde6`` keeps three mutant survivors in sign-off's mutant check
+  (96.667% and 90% against the bars of 85% and 70%), and ``make prove`` proves
+  each equivalent at the block's outputs (runs formal-6 and formal-7,
+  ``runs/formal_6.rst``, ``formal/README.rst``). Sign-off numbers its
+  mutants anew when the RTL changes, and the drift mend moved 97 and 105 to
+  96 and 104, with the same descriptions. Survivors 10 and 96 are the 8-lane
+  survivors 9 and 96. The lane has no
   lane count, and the input unit's proof and the two guarantees around the
-  lane were run again at 6 lanes with the same results. Survivor 105 holds
+  lane were run again at 6 lanes with the same results. Survivor 104 holds
   one ``lo`` macro's read enable high in its write cycles. It is proved in
   four parts (line buffer, input unit, lane, arbiter) joined by a written
   argument. The proof assumes ``scan_en`` and ``scan_mode`` low and the
@@ -488,9 +538,10 @@ Known weaknesses
   rows of that mutant do differ, and whether that reaches ``diff_data`` was
   not checked. The interface requires ``scan_mode`` low in functional mode.
   No test kills any of the three, and the design was not changed for them.
-- ``dde`` keeps two mutant survivors in sign-off's mutant check. ``make
-  prove`` (SymbiYosys, outside CI, ``formal/README.rst``) proves
-  ``since_q`` without its reset equivalent at the input unit for pixel
+- ``dde`` keeps three mutant survivors in sign-off's mutant check
+  (96.667% and 90%). ``make prove`` (SymbiYosys, outside CI,
+  ``formal/README.rst``) proves survivor 96, ``since_q`` without its reset,
+  equivalent at the input unit for pixel
   resets of at least 24 cycles (160 ns at the slowest clock), while a
   17-cycle reset shows a real difference. It proves the weight clock gate's
   test enable stuck at 1 equivalent only for the lane outputs that reach
@@ -500,7 +551,16 @@ Known weaknesses
   units, each proved on its own, and joining them is a written argument. A
   pixel reset of 4 cycles would make the first mutant a real difference.
   The 160 ns minimum, which the specification now takes from the interface
-  and every bench run drives, makes it equivalent.
+  and every bench run drives, makes it equivalent. Survivor 109, which the
+  drift mend's new draw brought, loads the left reference's lane weights
+  one cycle late. It is proved equivalent for the lane's sums in every
+  cycle and its difference from 12 cycles after each load, which covers
+  every cycle that the arbiter takes (run formal-7). The proof rests on two
+  properties of the neighbouring units, each proved on its own (the lane
+  load comes 3 cycles after a slot, and a lane accumulates at least 15
+  cycles after the last slot), joined by a written argument, and one step
+  of its must-fail check (that different operands give different sums) is
+  argued in writing, not checked.
 - The runs at 6.176 and 5.787 ns and at 5 and 7 lanes are the project's own
   runs in the simulator (``make bench-runs``). Sign-off's bench, gate-level
   runs, coverage and mutants run at 8 lanes for ``dde`` and at 6 lanes for

@@ -538,3 +538,13 @@ corner. Area is standard-cell area in um2 (macros excluded).
      - n/a
      - n/a
      - ``formal/README.rst``
+   * - signoff-8
+     - d1a7a6d (clean checkout)
+     - ``make signoff SIGNOFF_FLAGS=--record``: dde PASS (29 checks), dde_eco PASS (30), dde_173 PASS (30), then stopped in the base's views check (2 ports); dde6 PASS (29) and dde_lp OPEN on its power goal (253.25 mW) by their own runs; figures recorded
+     - +0.080 at 6.430; +0.277 at 6.176; +0.101 at 5.787; +0.803 (dde6); +0.104 (dde_lp)
+     - 0.0
+     - +0.070; +0.095 (dde6)
+     - as route-16
+     - 0 (main rules, five layouts)
+     - 1,976,116; 1,558,526 (dde6); 1,966,401 (dde_lp)
+     - ``signoff_8.rst``

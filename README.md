@@ -10,7 +10,7 @@ block is one flat level with twelve 256x48 SRAM macros, signed off at
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: release 1.4 is commit c69e7b0, which records run release-5, a clean checkout of commit 16b136a. There `dde`, `dde_eco`, `dde_173` and `dde6` gave SIGNOFF PASS under the release bars, with layouts equal to release 1.3's. The power revision `dde_lp` is not signed off: it misses its power goal of 247.0 mW with 252.5 mW, which the ECO limits cannot reach. Every other check of its sign-off passes (release-5, so-lp-2).**
+**Status: the drift readback mend is in the RTL of every configuration, and all five are laid out again. Run signoff-8, a clean checkout of commit d1a7a6d, gave SIGNOFF PASS for `dde`, `dde_eco`, `dde_173` and `dde6` and recorded their figures. The power revision `dde_lp` is not signed off: it misses its power goal of 247.0 mW with 253.25 mW, which the ECO limits cannot reach, and every other check of its sign-off passes. No release run has been made of the relaid layouts, so the last release is still 1.4 (commit c69e7b0, run release-5), whose layouts predate the mend.**
 
 ## Targets and results
 
@@ -22,36 +22,37 @@ floorplan, macros, pins, power grid, flip-flops and clock tree frozen.
 155.5 MHz. `dde_lp` is the base with its power recovered by an ECO round on
 the routed base, with the same frozen set as `dde_eco`, at 6.430 ns. Its
 target is at most 247.0 mW on the workload. The flip-flops, macros and
-clock tree take 84% of the base's power and are frozen, and downsizing
-every combinational cell that can be would save under 1 mW
-(`doc/plan.rst`, Power recovery at 155.5 MHz).
+clock tree take 83% of the base's power and are frozen, and on release
+1.4's base downsizing every combinational cell that can be would have
+saved under 1 mW (`doc/plan.rst`, Power recovery at 155.5 MHz).
 
 Each figure names its run, and [runs/table.rst](runs/table.rst) gives the
-commit of every run. The base's layout is that of route-12 (commit dfd552a),
-which every later commit rebuilds unchanged. Run release-5, a clean
-checkout of commit 16b136a, rebuilt all five layouts and gave every figure
-again in every digit. The figures of `dde_lp` come from commit a5fd994
-(so-lp-2), which builds the same round. Timing is at the slow corner with
-OCV, hold at the fast corner.
+commit of every run. The base's layout is that of route-16, laid out again
+for the drift mend ([runs/route_4.rst](runs/route_4.rst)), and every
+figure of the five configurations comes from run signoff-8, a clean
+checkout of commit d1a7a6d, and the flow and round records of route-16.
+Timing is at the slow corner with OCV, hold at the fast corner.
 
 | target | specification | `dde` | `dde_eco` | `dde_173` | `dde6` | `dde_lp` |
 |---|---|---|---|---|---|---|
-| pixel clock, setup / hold | 155.5 MHz (6.430 ns), `dde_eco` 161.9 MHz (6.176 ns), `dde_173` 172.8 MHz (5.787 ns) | +0.595 / +0.091 ns (signoff-5) | +0.341 / +0.091 ns (signoff-5) | +0.042 / +0.091 ns (signoff-6) | +0.719 / +0.088 ns (dde6-signoff-1) | +0.143 / +0.091 ns (so-lp-2) |
-| register clock | 25 MHz, asynchronous | met in both modes (signoff-5) | same (signoff-5) | same (signoff-6) | same (dde6-signoff-1) | same (so-lp-2) |
-| scan shift, setup / hold | 25 MHz | +2.114 / +0.091 ns, 17 chains shifted on the routed netlist (signoff-5) | same (signoff-5) | +2.115 / +0.091 ns (signoff-6), chains frozen | +2.641 / +0.089 ns, 14 chains shifted (dde6-signoff-1) | +2.117 / +0.091 ns (so-lp-2), chains frozen |
-| sign-off | SIGNOFF PASS | PASS, 29 checks (signoff-5, signoff-7), 30 under the release bars (release-1 to release-5) | PASS, 30 checks (signoff-7), 31 under the release bars (release-1 to release-5) | PASS, 30 checks (signoff-6, signoff-7), 31 under the release bars (release-2 to release-5) | PASS, 30 checks (dde6-signoff-3), 30 under the release bars with the outline goal met (release-4, release-5) | FAIL on the power goal alone, listed in `signoff/pending`: 29 checks pass (so-lp-2), 30 under the release bars (release-5) |
-| throughput | 1 pixel per lane per cycle | 1.0 (signoff-5) | same (signoff-5) | same (signoff-6) | same (dde6-signoff-1) | same (so-lp-2) |
-| latency | at most 15 cycles | 14 (signoff-5) | same (signoff-5) | same (signoff-6) | same (dde6-signoff-1) | same (so-lp-2) |
-| bench | self-checking, mutants, coverage, resets at their minimum | 12 runs pass, lines and branches 100%, mutants 96.7% and 95% of control (signoff-5), 43 runs at 6.430, 6.176 and 5.787 ns and 5 to 8 lanes with every reset at its minimum or longer (bench-1) | same (signoff-5, bench-1) | same bench and RTL (signoff-6, bench-1) | 12 runs pass at 6 lanes, lines and branches 100%, mutants 96.667% and 90% (dde6-signoff-2), survivors proved equivalent (formal-6) | same bench and RTL (so-lp-2) |
-| cells | about 105,000 (`dde6` at most 162,000) | 106,752 synthesized (trial-8), 108,952 by sign-off's count (signoff-3), 122,521 placed (route-12) | same (route-12) | same (route-12) | 81,118 synthesized (dde6-synth-1), 82,637 by sign-off's count, 100,933 placed (dde6-signoff-1) | 122,521 placed, 2,710 downsized (eco-lp-1) |
-| utilization | 66% at the start, bands at most about 66% | 65.97%, bands 59.0% (A-B) and 58.9% (C-D) (route-12) | frozen | frozen | 66.03%, bands 59.5% and 59.4%, global-route overflow 0 (dde6-place-1) | frozen |
-| outline | 3:2, long edges north and south, fixed at RTL freeze | 2567.52 x 1712.34 um die (route-12) | frozen, checked (signoff-5) | frozen, checked (signoff-6) | 2292.00 x 1527.12 um die, 3,500,159 um2 against the locked goal of 3,500,200 um2 (release-4) | frozen, checked (so-lp-2) |
-| SRAM clock advance | 0.70 to 0.90 ns slow | 0.839 ns slow, 0.382 ns fast (route-12) | frozen | frozen | 0.758 ns slow, 0.356 ns fast (dde6-route-2) | frozen |
-| routing | Metal1 to Metal5, no violation | 0 router, 0 antenna, 0 DRC markers (signoff-5), one global-route edge one track over the adjusted capacity (route-12) | 0, 0, 0 (signoff-5) | 0, 0, 0 with the full deck (signoff-6) | 0, 0, 0 with the main and extra decks (dde6-signoff-1) | 0, 0, 0 with the main and extra decks (so-lp-2) |
-| power on the workload, typical corner, no glitch power | not set (`dde_lp` at most 247.0 mW) | 253.0 mW at 6.430 ns (signoff-5) | 263.3 mW at 6.176 ns (signoff-5p) | 280.8 mW at 5.787 ns (signoff-6) | 201.8 mW at 6.430 ns (dde6-signoff-1) | 252.5 mW at 6.430 ns against at most 247.0 mW, missed (so-lp-2, eco-lp-1) |
-| static IR drop, VDD / VSS | 3% per rail | 0.248% / 0.275% (signoff-5) | 0.258% / 0.287% (signoff-5p) | 0.276% / 0.306% (signoff-6) | 0.163% / 0.149% (dde6-signoff-1) | 0.248% / 0.275% (so-lp-2) |
-| ECO limits | 4% of instances, 2% of cell area | no ECO | 0 cells touched, +0.0% area (eco-1) | 74 touched over both rounds (0.060%), +0.014% area (eco-173-1) | no ECO | 2,710 touched (2.212%), -0.489% area (eco-lp-1) |
-| views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode | in `build/handoff/base`, checked against the routed DEF and sign-off's port slacks (release-5) | same, in `build/handoff/eco` (release-5) | same, in `build/handoff/dde_173` (release-5) | same, in `build/handoff/dde6` (release-5) | same, in `build/handoff/dde_lp` (so-lp-2, release-5) |
+| pixel clock, setup / hold | 155.5 MHz (6.430 ns), `dde_eco` 161.9 MHz (6.176 ns), `dde_173` 172.8 MHz (5.787 ns) | +0.080 / +0.070 ns | +0.277 / +0.071 ns | +0.101 / +0.071 ns | +0.803 / +0.095 ns | +0.104 / +0.070 ns |
+| register clock | 25 MHz, asynchronous | met in both modes | same | same | same | same |
+| scan shift, setup / hold | 25 MHz | +1.984 / +0.070 ns, 17 chains shifted on the routed netlist | +1.983 / +0.071 ns | +1.983 / +0.071 ns, chains frozen | +2.954 / +0.095 ns, 14 chains shifted | +1.975 / +0.070 ns, chains frozen |
+| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks, outline goal met | OPEN on the power goal alone, listed in `signoff/pending`: 29 checks pass |
+| throughput | 1 pixel per lane per cycle | 1.0 | same | same | same | same |
+| latency | at most 15 cycles | 14 | same | same | same | same |
+| bench | self-checking, mutants, coverage, resets at their minimum | 12 runs pass, lines and branches 100%, mutants 96.667% and 90% (signoff-8), 46 runs at 6.430, 6.176 and 5.787 ns and 5 to 8 lanes with every reset at its minimum or longer (`make bench-runs`) | same | same bench and RTL | 12 runs pass at 6 lanes, lines and branches 100%, mutants 96.667% and 90% | same bench and RTL |
+| cells | about 105,000 (`dde6` at most 162,000) | 108,972 synthesized, 108,960 by sign-off's count, 124,754 placed (route-16) | same | same | 82,604 synthesized, 82,592 by sign-off's count, 98,074 routed (dde6-route-3) | 124,754 placed, 2,912 downsized (eco-lp-2) |
+| utilization | 66% at the start, bands at most about 66% | 65.97%, bands 58.9% (A-B) and 58.9% (C-D) (route-16) | frozen | frozen | 66.02%, bands 59.6% and 59.5% (dde6-route-3) | frozen |
+| outline | 3:2, long edges north and south, fixed at RTL freeze | 2567.52 x 1712.34 um die | frozen, checked | frozen, checked | 2292.00 x 1527.12 um die, 3,500,159 um2 against the locked goal of 3,500,200 um2 | frozen, checked |
+| SRAM clock advance | 0.70 to 0.90 ns slow | 0.809 ns slow, 0.371 ns fast (route-16) | frozen | frozen | 0.842 ns slow, 0.392 ns fast (dde6-route-3) | frozen |
+| routing | Metal1 to Metal5, no violation | 0 router, 0 antenna, 0 DRC markers (main deck), one global-route edge one track over the adjusted capacity | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| power on the workload, typical corner, no glitch power | not set (`dde_lp` at most 247.0 mW) | 253.71 mW at 6.430 ns | 264.05 mW at 6.176 ns | 281.60 mW at 5.787 ns | 202.28 mW at 6.430 ns | 253.25 mW at 6.430 ns against at most 247.0 mW, missed |
+| static IR drop, VDD / VSS | 3% per rail | 0.224% / 0.221% | 0.234% / 0.230% | 0.249% / 0.246% | 0.158% / 0.183% | 0.224% / 0.221% |
+| ECO limits | 4% of instances, 2% of cell area | no ECO | 1 touched (0.001%), +0.000% area (eco-2) | 33 touched over both rounds (0.026%), +0.006% area (eco-173-2) | no ECO | 2,912 touched (2.334%), -0.492% area (eco-lp-2) |
+| views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode | in `build/handoff/base`; the layout compare passes, the port-slack compare fails on `reg_req` and `test_valid` (open) | same, in `build/handoff/eco` | same, in `build/handoff/dde_173` | in `build/handoff/dde6`, the layout compare passes, the port-slack compare fails on `reg_req` (open) | in `build/handoff/dde_lp`, the layout compare passes, the port-slack compare fails on `reg_req` and `test_valid` (open) |
+
+Figures without a run name in the table come from signoff-8.
 
 There is one level, so flat timing across a hierarchy does not apply. The
 releases, the ECO rounds and the story of each configuration are in
@@ -62,8 +63,9 @@ releases, the ECO rounds and the story of each configuration are in
 You need the tools named in [tools/README.rst](tools/README.rst) and the
 `signoff` command, which is the project's sign-off and is required. The
 kit is IHP SG13G2 under `$PDK_ROOT`, with the OpenROAD flow's platform
-views under `$FLOW_HOME`. `make ci` is the test command, and took 29 min 31 s
-on a clean clone of commit a5fd994 with the power round. `make signoff` is
+views under `$FLOW_HOME`. `make ci` is the test command, and took 36 min 28 s
+on a clean clone of commit efe2f16 beside a sign-off run (31 min 13 s on an
+idle machine at commit 96bddf0). `make signoff` is
 the full rebuild and sign-off, and `LEVEL=dde6` selects the derivative.
 
 | command | what it does |
@@ -78,12 +80,12 @@ the full rebuild and sign-off, and `LEVEL=dde6` selects the derivative.
 | `make check-views-selftest-base` (`-eco`, `-dde_173`, `-dde6`) | one revision's views against its routed DEF and sign-off port slacks, then a moved pin and a 1 ns period, which must fail (after `make signoff`) |
 | `make eco`, `make eco-report`, `make eco-equivalence` | the ECO rounds on the routed base, the cells touched against the limits and the frozen set, and equivalence with the RTL |
 | `make grade-budget`, `make grade`, `make grade-report`, `make grade-equivalence` | the base timed at 5.787 ns, the speed grade's rounds, the cells touched over both revisions' rounds, and equivalence |
-| `make lp-activity`, `make lp`, `make lp-report`, `make lp-equivalence`, `make lp-breakdown`, `make lp-trace` | the workload's activity on the routed base, the power-recovery round, its touched-cell report against the ECO limits and the frozen set, its equivalence with the RTL, the base's power by group from sign-off's figures (after `make signoff`), and where the routed round lost setup |
+| `make lp-activity`, `make lp`, `make lp-report`, `make lp-equivalence`, `make lp-breakdown`, `make lp-trace` | the workload's activity on the routed base, the power-recovery round, its touched-cell report against the ECO limits and the frozen set, its equivalence with the RTL, the base's power by group from sign-off's figures (after `make signoff`), and where the routed round lost setup (read on release 1.4's round, commit c69e7b0) |
 | `make early` | the early sign-off on the placed database |
 | `make signoff` | every level rebuilt to GDS with its ECOs, checks and views, and the full sign-off of each configuration, `dde_lp` last, passing only on SIGNOFF PASS, so it fails while the power goal of `dde_lp` is open |
 | `make xcheck-selftest`, `make scan-check-selftest` | the four-state run after reset and the scan shift through every chain, each with bad cases that must fail |
 | `make check-floorplan-selftest`, `make check-route-selftest`, `make check-clock-selftest` | the floorplan, routing and clock checks, each failing on bad cases |
-| `make prove` | formal proofs of the mutant survivors of `dde` (9, 97) and `dde6` (10, 97, 105), each with bad inputs that must fail, outside CI (about 4 minutes on 4 threads) |
+| `make prove` | formal proofs of the mutant survivors of `dde` (9, 96, 109) and `dde6` (10, 96, 104), each with bad inputs that must fail, outside CI (about 4 minutes on 4 threads) |
 
 `build/` is where every result goes. Make it a link to a folder outside the
 checkout (for example under `/var/cache`) so that large files stay out of
@@ -100,25 +102,25 @@ the repository.
 
 ## Open items
 
-Closed: `dde`, `dde_eco`, `dde_173` and `dde6` are signed off, and release 1.4 (run release-5) rebuilt all five configurations from a clean checkout.
+Closed: `dde`, `dde_eco`, `dde_173` and `dde6` are signed off in run signoff-8 with the drift readback mend, the route check now fails on a single unconstrained endpoint, and the specification and interface state the line rules, stream errors, resets, clocks and pending bits where a reader had to guess.
 `signoff/pending` lists one miss, the power goal of `dde_lp`. The full text
 of each item below is in doc/releases.rst (Open items, Known weaknesses).
 
 Open:
 
-- `dde_lp` misses its power goal: 252.5 mW against at most 247.0 mW after three attempts, since the ECO limits leave only the combinational cells, 16% of the power (`runs/eco_lp_1.rst`). Every other check of its sign-off passes (so-lp-2), and release-5 gave the same figures under the release bars.
-- The router's slack-driven power recovery saved 0.22 mW more than the round after routing (attempt 2), without ranking by activity, and was not signed off (`runs/eco_lp_1.rst`).
-- The routed round keeps 0.057 ns less setup slack than the margin it held before routing: rerouted nets of downsized cells came out with more wire (`make lp-trace`, `runs/eco_lp_1.rst`).
-- The release runs leave the kit's extra DRC rules out. The full deck ran with no marker on the three 8-lane layouts in signoff-7 (`runs/signoff_7.rst`), on `dde6` after release-4 (`runs/release_4.rst`) and on `dde_lp` in so-lp-2 (`runs/eco_lp_1.rst`).
-- Global routing of the base ends with one gcell edge one track over the adjusted capacity, with free tracks left (`runs/route_3.rst`).
-- The grade's round 1 logged 77 resizings against 74 resized cells, and the cells resized twice were not traced (`runs/eco_173_1.rst`).
+- No release run has been made of the relaid layouts; the last release, 1.4, predates the drift mend.
+- The views check fails on the relaid 8-lane layouts at two ports, so `make signoff` stopped after the base's views check and `dde6` and `dde_lp` were signed off by their own runs (`runs/signoff_8.rst`). At `test_valid` the view is 0.372 ns more optimistic than sign-off against 0.347 ns allowed: the pin drives 1.2 mm of wire (0.219 pF) to its first cell, because the flow's repair removed the port's input buffer, and sign-off's port driver then costs more than the check allows for. At `reg_req` the view is 2.86 ns below sign-off's figure, which comes from another end point than the port's worst, since sign-off lists only the worst start point of each end point.
+- `dde_lp` misses its power goal: 253.25 mW against at most 247.0 mW, since the ECO limits leave only the combinational cells (`runs/eco_lp_1.rst`, `runs/route_4.rst`). Every other check of its sign-off passes (signoff-8).
+- The base keeps +0.080 ns of setup at 6.430 ns where route-12 kept +0.595 ns: one test-pipeline stage stands 1.3 mm from its loads, and placement was not changed for it (`runs/route_4.rst`).
+- Sign-off runs leave the kit's extra DRC rules out (`[decks] extra_rules = false`), and the full deck has not run on the relaid layouts.
+- Global routing of the base ends with one gcell edge one track over the adjusted capacity, with free tracks left (`runs/route_4.rst`).
+- The router's slack-driven power recovery and the trace of the round's lost setup were run on release 1.4's base only (`runs/eco_lp_1.rst`).
 
 Known weaknesses:
 
 - The views check holds each port's slack within a gap of sign-off's, not equal to it, and the parts of the gap were traced on two ports only (`runs/release_4.rst`).
-- `dde6` keeps mutant survivors 10, 97 and 105, which `make prove` proves equivalent under stated assumptions (`runs/formal_6.rst`).
-- `dde` keeps survivors 9 and 97. `make prove` proves 97 equivalent for pixel resets of at least 24 cycles, and 9 only for the lane outputs that reach the block (`formal/README.rst`).
+- `dde` keeps mutant survivors 9, 96 and 109, and `dde6` keeps 10, 96 and 104; `make prove` proves each equivalent under stated assumptions (`formal/README.rst`).
 - Sign-off's bench runs at 6.430 ns and at each level's own lane count only. Other periods and lane counts have the simulator runs of `make bench-runs` (`runs/bench_1.rst`, `runs/trial_synthesis.rst`).
 - The RTL comparison leaves 2,387 compare points to random runs of 20,000 cycles (`runs/signoff_3.rst`).
 - An earlier 5-lane trial synthesis gave 71,007 cells from a build that is not known (`runs/trial_synthesis.rst`).
-- The power round's own totals are the router's, which gives the flip-flops 27% less power than sign-off. Its combinational figures, which rank the cells, agree with sign-off's within 1% (`runs/eco_lp_1.rst`).
+- The power round's own totals are the router's, which gives the flip-flops about 27% less power than sign-off (`runs/eco_lp_1.rst`).
