@@ -570,8 +570,8 @@ Known weaknesses
   (``runs/trial_synthesis.rst``). At 6 lanes the derivative ``dde6`` is
   laid out, and the path that the estimate put 0.52 ns over has +1.734 ns
   at placement (``runs/dde6_place_1.rst``).
-- The RTL comparison proves most next states, and 2,387 compare points rest
-  on random runs of 20,000 cycles.
+- The RTL comparison proves most next states, and 2,390 of 47,207 compare
+  points of ``dde`` rest on random runs of 20,000 cycles (signoff-8).
 - An earlier trial synthesis at 5 lanes gave 71,007 cells, and the build of
   that figure is not known. Synthesis at 5 lanes now gives 69,249 with the
   settings of ``make synth``, and three variants of those settings gave

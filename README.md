@@ -121,6 +121,6 @@ Known weaknesses:
 - The views check holds each port's slack within a gap of sign-off's, not equal to it, and the parts of the gap were traced on two ports only (`runs/release_4.rst`).
 - `dde` keeps mutant survivors 9, 96 and 109, and `dde6` keeps 10, 96 and 104; `make prove` proves each equivalent under stated assumptions (`formal/README.rst`).
 - Sign-off's bench runs at 6.430 ns and at each level's own lane count only. Other periods and lane counts have the simulator runs of `make bench-runs` (`runs/bench_1.rst`, `runs/trial_synthesis.rst`).
-- The RTL comparison leaves 2,387 compare points to random runs of 20,000 cycles (`runs/signoff_3.rst`).
+- The RTL comparison leaves 2,390 of 47,207 compare points to random runs of 20,000 cycles (signoff-8).
 - An earlier 5-lane trial synthesis gave 71,007 cells from a build that is not known (`runs/trial_synthesis.rst`).
 - The power round's own totals are the router's, which gives the flip-flops about 27% less power than sign-off (`runs/eco_lp_1.rst`).
