@@ -449,8 +449,11 @@ empty HOME on an otherwise idle machine, and again rebuilt the round's DEF
 equal to so-lp-2's. With the drift mend and the relaid layouts it took
 61 min 58 s on a clean clone of commit 2c919f3 with an empty HOME, while
 a release run that was stopped, then a sign-off run, used up to 8 cores and
-the formal proofs up to 4 beside it, and 36 min 28 s on a clean clone of
-commit efe2f16 with an empty HOME beside the sign-off run signoff-8.
+the formal proofs up to 4 beside it, 36 min 28 s on a clean clone of
+commit efe2f16 with an empty HOME beside the sign-off run signoff-8, and
+41 min 34 s on a clean clone of commit 99e4ab0 with an empty HOME on an
+otherwise idle machine. CI now takes about 10 minutes more than its aim of
+30, and was not shortened.
 
 Open items
 ----------

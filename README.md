@@ -63,9 +63,8 @@ releases, the ECO rounds and the story of each configuration are in
 You need the tools named in [tools/README.rst](tools/README.rst) and the
 `signoff` command, which is the project's sign-off and is required. The
 kit is IHP SG13G2 under `$PDK_ROOT`, with the OpenROAD flow's platform
-views under `$FLOW_HOME`. `make ci` is the test command, and took 36 min 28 s
-on a clean clone of commit efe2f16 beside a sign-off run (31 min 13 s on an
-idle machine at commit 96bddf0). `make signoff` is
+views under `$FLOW_HOME`. `make ci` is the test command, and took 41 min 34 s
+on a clean clone of commit 99e4ab0 on an otherwise idle machine. `make signoff` is
 the full rebuild and sign-off, and `LEVEL=dde6` selects the derivative.
 
 | command | what it does |
