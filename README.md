@@ -111,6 +111,7 @@ Open:
 - The views check fails on the relaid 8-lane layouts at two ports, so `make signoff` stopped after the base's views check and `dde6` and `dde_lp` were signed off by their own runs (`runs/signoff_8.rst`). At `test_valid` the view is 0.372 ns more optimistic than sign-off against 0.347 ns allowed: the pin drives 1.2 mm of wire (0.219 pF) to its first cell, because the flow's repair removed the port's input buffer, and sign-off's port driver then costs more than the check allows for. At `reg_req` the view is 2.86 ns below sign-off's figure, which comes from another end point than the port's worst, since sign-off lists only the worst start point of each end point.
 - `dde_lp` misses its power goal: 253.25 mW against at most 247.0 mW, since the ECO limits leave only the combinational cells (`runs/eco_lp_1.rst`, `runs/route_4.rst`). Every other check of its sign-off passes (signoff-8).
 - The base keeps +0.080 ns of setup at 6.430 ns where route-12 kept +0.595 ns: one test-pipeline stage stands 1.3 mm from its loads, and placement was not changed for it (`runs/route_4.rst`).
+- CI takes 41 min 34 s on an idle machine, over its aim of 30 minutes (well under the limit of 180).
 - Sign-off runs leave the kit's extra DRC rules out (`[decks] extra_rules = false`), and the full deck has not run on the relaid layouts.
 - Global routing of the base ends with one gcell edge one track over the adjusted capacity, with free tracks left (`runs/route_4.rst`).
 - The router's slack-driven power recovery and the trace of the round's lost setup were run on release 1.4's base only (`runs/eco_lp_1.rst`).
