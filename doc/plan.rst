@@ -75,8 +75,9 @@ gap                  ``ref_l_valid`` low after start-of-line, before the    yes
                      256th beat
 reference misalign   ``ref_r_valid`` or ``ref_r_sol`` differs from the      yes, inside a line
                      left reference's in any cycle
-short blanking       start-of-line fewer than 32 cycles after the 256th     yes, the line that it starts
-                     beat (an ignored long-line beat counts as idle)
+short blanking       start-of-line after fewer than 32 idle cycles          yes, the line that it starts
+                     following the 256th beat (an ignored long-line beat
+                     counts as idle)
 test misalign        ``test_valid`` high while ``ref_l_valid`` is low, or   no
                      ``test_sol`` differs from ``ref_l_sol`` on a beat
                      where both streams are valid
